@@ -1,0 +1,166 @@
+# hermit_ppu constraints, one file for the four modes (times in ps, loads in fF)
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} else {
+    set mode func
+}
+set phase_gates {}
+for {set k 0} {$k < 4} {incr k} {
+    lappend phase_gates [get_pins u_clock_control.u_phase_gate$k.u_icg/GCLK]
+}
+
+# core_clk
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+
+# Phase clocks
+# In shift, gate k passes the core pulse at counter value k, so its clock is every fourth core
+# pulse starting at edge 1+2k. In capture all four gates pass counter value 0.
+switch $mode {
+    shift {
+        for {set k 0} {$k < 4} {incr k} {
+            create_generated_clock -name shift_clk$k -source [get_ports core_clk] \
+                -edges [list [expr {1 + 2 * $k}] [expr {2 + 2 * $k}] [expr {9 + 2 * $k}]] [lindex $phase_gates $k]
+        }
+    }
+    capture {
+        for {set k 0} {$k < 4} {incr k} {
+            create_generated_clock -name capture_clk$k -source [get_ports core_clk] \
+                -edges {1 2 9} [lindex $phase_gates $k]
+        }
+    }
+}
+
+# reg_clk and tck, which reach their registers only outside test mode
+if {$mode in {func mbist}} {
+    create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+    create_clock -name tck -period 20000 [get_ports tck]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode pins
+# The flow leaves test_mode and scan_en free (FLOW_FREE_TEST), because a gate whose enable is
+# held at 1 passes no edge in the timer and would leave its registers untimed.
+if {![info exists ::env(FLOW_FREE_TEST)]} {
+    switch $mode {
+        func -
+        mbist {
+            set_case_analysis 0 [get_ports test_mode]
+            set_case_analysis 0 [get_ports scan_en]
+        }
+        shift {
+            set_case_analysis 1 [get_ports test_mode]
+            set_case_analysis 1 [get_ports scan_en]
+        }
+        capture {
+            set_case_analysis 1 [get_ports test_mode]
+            set_case_analysis 0 [get_ports scan_en]
+        }
+    }
+}
+
+# On-chip variation, and a wider margin on the memories, whose only view is typical
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late 1.10 $memories
+
+# Drivers and loads
+set clock_ports {core_clk reg_clk tck}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Radar intake, 450 ps outside
+set_input_delay {*}$core -max 450 [get_ports {radar_tvalid radar_tdata* radar_tlast}]
+set_input_delay {*}$core -min 0 [get_ports {radar_tvalid radar_tdata* radar_tlast}]
+set_output_delay {*}$core -max 450 [get_ports radar_tready]
+set_output_delay {*}$core -min 0 [get_ports radar_tready]
+
+# Feature streams, 500 ps outside
+set_input_delay {*}$core -max 500 [get_ports {feat*_valid feat*_data* feat*_last}]
+set_input_delay {*}$core -min 0 [get_ports {feat*_valid feat*_data* feat*_last}]
+set_output_delay {*}$core -max 500 [get_ports feat*_ready]
+set_output_delay {*}$core -min 0 [get_ports feat*_ready]
+
+# Painted output, 400 ps outside
+set_input_delay {*}$core -max 400 [get_ports paint_tready]
+set_input_delay {*}$core -min 0 [get_ports paint_tready]
+set_output_delay {*}$core -max 400 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
+set_output_delay {*}$core -min 0 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
+
+# Scan: scan_en and scan_phase on core_clk, scan_in and scan_out on the phase clocks
+set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_output_delay {*}$core -max 400 [get_ports scan_phase]
+set_output_delay {*}$core -min 0 [get_ports scan_phase]
+if {$mode eq "shift"} {
+    for {set k 0} {$k < 4} {incr k} {
+        set chain_inputs [get_ports [format "scan_in\[%d\]" [expr {24 * $k}]]]
+        for {set j 1} {$j < 24} {incr j} {
+            lappend chain_inputs [get_ports [format "scan_in\[%d\]" [expr {24 * $k + $j}]]]
+        }
+        set phase [at_mean_arrival shift_clk$k]
+        set_input_delay {*}$phase -max 1000 $chain_inputs
+        set_input_delay {*}$phase -min 0 $chain_inputs
+    }
+    set phase0 [at_mean_arrival shift_clk0]
+    set_output_delay {*}$phase0 -max 1000 [get_ports scan_out*]
+    set_output_delay {*}$phase0 -min 0 [get_ports scan_out*]
+} else {
+    set_input_delay {*}$core -max 400 [get_ports scan_in*]
+    set_input_delay {*}$core -min 0 [get_ports scan_in*]
+    set_output_delay {*}$core -max 400 [get_ports scan_out*]
+    set_output_delay {*}$core -min 0 [get_ports scan_out*]
+}
+
+# Register port, half of the reg_clk period outside
+if {$mode in {func mbist}} {
+    set register [at_mean_arrival reg_clk]
+    set_input_delay {*}$register -max 2500 [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
+    set_input_delay {*}$register -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
+    set_output_delay {*}$register -max 2500 [get_ports {csr_ack csr_rdata*}]
+    set_output_delay {*}$register -min 0 [get_ports {csr_ack csr_rdata*}]
+
+    # TAP: tms and tdi are sampled on the rising edge of tck and tdo changes on the falling edge
+    set test_clock [at_mean_arrival tck]
+    set_input_delay {*}$test_clock -max 5000 [get_ports {tms tdi}]
+    set_input_delay {*}$test_clock -min 0 [get_ports {tms tdi}]
+    set_output_delay {*}$test_clock -max 5000 [get_ports tdo]
+    set_output_delay {*}$test_clock -min 0 [get_ports tdo]
+
+    # Crossings between core_clk, reg_clk and tck
+    # Each goes through a two-flop synchronizer or is data held stable by a synchronized handshake,
+    # so it is bounded to one core period and has no hold check.
+    foreach {from to} {reg_clk core_clk core_clk reg_clk tck core_clk core_clk tck} {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+} else {
+    # In test mode the register port and the TAP run on phase 0
+    set_input_delay {*}$core -max 400 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi trst_n}]
+    set_input_delay {*}$core -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi trst_n}]
+    set_output_delay {*}$core -max 400 [get_ports {csr_ack csr_rdata* tdo}]
+    set_output_delay {*}$core -min 0 [get_ports {csr_ack csr_rdata* tdo}]
+}
+
+# Asynchronous resets
+# Each asserts asynchronously and is released through a two-flop synchronizer, so its
+# path is bounded to one core period and has no hold check.
+set resets [get_ports {core_rst_n reg_rst_n}]
+if {$mode in {func mbist}} {
+    lappend resets [get_ports trst_n]
+}
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

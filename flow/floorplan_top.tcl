@@ -1,0 +1,102 @@
+# hermit_ppu floorplan: four partitions around a vertical spine, ports facing the spine
+source flow/platform.tcl
+
+read_verilog $build/synth.v
+link_design hermit_ppu
+set_dont_use $dont_use_cells
+
+set scan_enable_name scan_en
+# The clock controller and the synchronizers stay plain, off the chains
+set scan_exclude {u_clock_control|sync|u_tap}
+source flow/scan_replace.tcl
+
+# Sizes: partitions from their abstract, the spine from the top's own instances at 55%
+set block [ord::get_db_block]
+set partition_master [[ord::get_db] findMaster camera_partition]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set spine_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "camera_partition"} {
+        continue
+    }
+    set spine_area [expr {$spine_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set gap 6.48
+set die_height [expr {2 * $partition_height + $gap}]
+set spine_width [expr {max(56.0, ceil($spine_area / 0.55 / $die_height / 0.216) * 0.216)}]
+set die_width [expr {2 * $partition_width + $spine_width}]
+puts [format "floorplan: partition %.2f x %.2f um, spine instances %.0f um2, spine %.2f um wide, die %.2f x %.2f um" \
+    $partition_width $partition_height $spine_area $spine_width $die_width $die_height]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Partitions: u_camera0 north-west (R0), u_camera2 south-west (MX), u_camera1 north-east (MY),
+# u_camera3 south-east (R180), so every port edge faces the spine and every point_ and ret_ end
+# faces the spine centre
+set north_y [expr {$partition_height + $gap}]
+set east_x [expr {$partition_width + $spine_width}]
+place_macro -macro_name u_camera0 -location [list 0 $north_y] -orientation R0
+place_macro -macro_name u_camera2 -location [list 0 0] -orientation MX
+place_macro -macro_name u_camera1 -location [list $east_x $north_y] -orientation MY
+place_macro -macro_name u_camera3 -location [list $east_x 0] -orientation R180
+
+# Spine memories: radar staging toward the north, odometry at the centre beside the pose
+# interpolator, painted staging toward the south. Pins face the spine's middle.
+set spine_x $partition_width
+set centre_y [expr {$die_height / 2}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch $master {
+        fakeram_256x128 {
+            place_macro -macro_name $name -location [list [expr {$spine_x + 2.16}] [expr {round(($die_height - 84.0 - 30.0) / 0.27) * 0.27}]] -orientation MY
+        }
+        fakeram7_64x256 {
+            if {[string match *u_odometry* $name]} {
+                set y [expr {round(($centre_y - 23.4) / 0.27) * 0.27}]
+            } else {
+                set y 30.24
+            }
+            place_macro -macro_name $name -location [list [expr {$spine_x + 2.16}] $y] -orientation MY
+        }
+    }
+}
+
+# Keep standard cells clear of the partitions and memories, with the 6 um gap between the
+# stacked partitions left empty
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu 1.0]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+odb::dbBlockage_create $block 0 [ord::microns_to_dbu $partition_height] [ord::microns_to_dbu $partition_width] [ord::microns_to_dbu $north_y]
+odb::dbBlockage_create $block [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $partition_height] [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $north_y]
+
+# Ports on the spine's north and south edges, M5
+set spine_left $spine_x
+set spine_right [expr {$spine_x + $spine_width}]
+set north_ports [get_ports {radar_* csr_* tck tms tdi tdo trst_n reg_clk reg_rst_n feat0_* feat1_* core_clk core_rst_n}]
+set south_ports [get_ports {paint_* feat2_* feat3_* scan_* test_mode}]
+set_io_pin_constraint -pin_names $north_ports -region top:$spine_left-$spine_right
+set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_left-$spine_right
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048
+
+# Routing over the partitions is M7 only; one third of the M7 tracks over the whole block stay
+# free for the NPU buses, as stripes of 2.56 um every 7.68 um
+set stripe_pitch 7.68
+set stripe_width 2.56
+set m7 [[ord::get_db_tech] findLayer M7]
+for {set x 1.28} {$x + $stripe_width < $die_width} {set x [expr {$x + $stripe_pitch}]} {
+    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x] 0 [ord::microns_to_dbu [expr {$x + $stripe_width}]] [ord::microns_to_dbu $die_height]
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 2 -halo_width_y 2
+source flow/pdn_top.tcl
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,32 @@
+# Swap every plain flop that has a scan twin for it, and tie its scan enable to the scan enable net.
+# Flops of the clock controller and of synchronizers keep their plain masters, so they stay off the chains.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable_net [[$block findBTerm $scan_enable_name] getNet]
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        continue
+    }
+    if {[regexp $scan_exclude [$inst getName]]} {
+        incr kept
+        continue
+    }
+    # swapMaster needs equal pin lists, so the flop is rebuilt with its name and nets
+    set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable_net
+    incr swapped
+}
+puts "scan_replace: $swapped flops swapped to SDFH, $kept kept plain"

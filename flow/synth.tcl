@@ -1,0 +1,48 @@
+# Synthesis of one level: camera_partition, or hermit_ppu with the partition as a black box
+yosys -import
+
+set top $::env(LEVEL)
+set kit $::env(KIT_DIR)
+set build $::env(BUILD_DIR)
+
+# Kit cells and macros as black boxes
+foreach lib [glob $kit/lib/*_SS_*.lib] {
+    read_liberty -lib $lib
+}
+foreach lib [glob $kit/lib/fakeram*.lib] {
+    read_liberty -lib $lib
+}
+
+# RTL
+set sources [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
+read_slang --top $top {*}$sources
+hierarchy -check -top $top
+if {$top eq "hermit_ppu"} {
+    blackbox camera_partition
+}
+
+# Generic synthesis, registers keep their names for the equivalence checks
+synth -top $top -flatten -noabc
+opt_clean -purge
+splitnets
+yosys rename -wire t:*DFF*
+
+# Flops: DFFHQN has a scan twin (SDFH); DFFHQx4 and the latches have none
+set seq_lib $kit/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+dfflibmap -liberty $seq_lib -dont_use DFFHQx4* -dont_use DFFLQ* -dont_use *DLL* -dont_use *DHL* -dont_use SDF* -dont_use ICG*
+
+# Logic in LVT, slow corner, for the 1.0 ns clock
+set logic_libs [list]
+foreach group {AO OA SIMPLE INVBUF} {
+    lappend logic_libs -liberty [lindex [glob $kit/lib/asap7sc7p5t_${group}_LVT_SS_*.lib] 0]
+}
+abc -D 1000 {*}$logic_libs -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*
+opt_clean -purge
+
+# Constants from tie cells
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+setundef -zero
+opt_clean -purge
+
+tee -o $build/synth_stat.txt stat {*}$logic_libs -liberty $seq_lib
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

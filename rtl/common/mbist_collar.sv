@@ -1,0 +1,160 @@
+// BIST collar of one SRAM
+//
+// While mbist_enable is high the macro pins are driven from the registered
+// broadcast command, with the write data built from the background, the
+// polarity and the address. Read data is registered in the cycle after the read
+// and compared in the next one, and the first mismatch is kept with its address
+// and element until a clear command.
+module mbist_collar #(
+  parameter int DEPTH = 256,
+  parameter int WIDTH = 64,
+  localparam int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 ce,
+  input  logic                 we,
+  input  logic [ADDR_BITS-1:0] addr,
+  input  logic [WIDTH-1:0]     wdata,
+  output logic                 macro_ce,
+  output logic                 macro_we,
+  output logic [ADDR_BITS-1:0] macro_addr,
+  output logic [WIDTH-1:0]     macro_wdata,
+  input  logic [WIDTH-1:0]     macro_rdata,
+  input  logic                 mbist_enable,
+  input  logic [16:0]          mbist_command,
+  output logic [11:0]          mbist_result
+);
+
+  // The collar has no reset port. Its registers settle because the engine
+  // holds the clear bit of the command high whenever it is idle.
+
+  // Command fields
+  logic       in_valid;
+  logic       in_write;
+  logic [7:0] in_address;
+  logic       in_polarity;
+  logic [1:0] in_background;
+  logic [2:0] in_element;
+  logic       in_clear;
+  logic       in_range;
+  logic       in_even;
+  logic       in_odd;
+
+  assign in_valid = mbist_command[0];
+  assign in_write = mbist_command[1];
+  assign in_address = mbist_command[9:2];
+  assign in_polarity = mbist_command[10];
+  assign in_background = mbist_command[12:11];
+  assign in_element = mbist_command[15:13];
+  assign in_clear = mbist_command[16];
+
+  generate
+    if (ADDR_BITS < 8) begin : g_range
+      assign in_range = ~|in_address[7:ADDR_BITS];
+    end else begin : g_full
+      assign in_range = 1'b1;
+    end
+  endgenerate
+
+  // Background bits for even and odd data bits
+  assign in_even = in_polarity ^ (in_background[0] & in_address[0]);
+
+  always_comb begin
+    case (in_background)
+      2'd0: in_odd = in_polarity;
+      2'd1: in_odd = in_polarity ^ ~in_address[0];
+      2'd2: in_odd = ~in_polarity;
+      default: in_odd = in_polarity ^ in_address[0];
+    endcase
+  end
+
+  // Command register
+  logic       command_access;
+  logic       command_write;
+  logic [7:0] command_address;
+  logic [2:0] command_element;
+  logic       command_clear;
+  logic       command_even;
+  logic       command_odd;
+
+  always_ff @(posedge clk) begin
+    command_access <= in_valid & in_range;
+    command_write <= in_write;
+    command_address <= in_address;
+    command_element <= in_element;
+    command_clear <= in_clear;
+    command_even <= in_even;
+    command_odd <= in_odd;
+  end
+
+  // Macro pins
+  logic [WIDTH-1:0] command_pattern;
+
+  assign command_pattern = {(WIDTH / 2){command_odd, command_even}};
+
+  assign macro_ce = mbist_enable ? command_access : ce;
+  assign macro_we = mbist_enable ? command_write : we;
+  assign macro_addr = mbist_enable ? command_address[ADDR_BITS-1:0] : addr;
+  assign macro_wdata = mbist_enable ? command_pattern : wdata;
+
+  // Read data capture
+  logic       read_pending;
+  logic [7:0] read_address;
+  logic [2:0] read_element;
+  logic       read_even;
+  logic       read_odd;
+  logic [WIDTH-1:0] read_data;
+
+  always_ff @(posedge clk) begin
+    read_pending <= mbist_enable & command_access & ~command_write;
+    read_address <= command_address;
+    read_element <= command_element;
+    read_even <= command_even;
+    read_odd <= command_odd;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_rdata;
+    end
+  end
+
+  logic       compare_pending;
+  logic [7:0] compare_address;
+  logic [2:0] compare_element;
+  logic       compare_even;
+  logic       compare_odd;
+
+  always_ff @(posedge clk) begin
+    compare_pending <= read_pending;
+    compare_address <= read_address;
+    compare_element <= read_element;
+    compare_even <= read_even;
+    compare_odd <= read_odd;
+  end
+
+  // Compare and keep the first failure
+  logic [WIDTH-1:0] compare_pattern;
+  logic             mismatch;
+  logic             fail;
+  logic [7:0]       fail_address;
+  logic [2:0]       fail_element;
+
+  assign compare_pattern = {(WIDTH / 2){compare_odd, compare_even}};
+  assign mismatch = |(read_data ^ compare_pattern);
+
+  always_ff @(posedge clk) begin
+    if (command_clear) begin
+      fail <= 1'b0;
+      fail_address <= '0;
+      fail_element <= '0;
+    end else if (compare_pending & mismatch & ~fail) begin
+      fail <= 1'b1;
+      fail_address <= compare_address;
+      fail_element <= compare_element;
+    end
+  end
+
+  assign mbist_result = {fail_element, fail_address, fail};
+
+endmodule

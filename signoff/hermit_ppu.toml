@@ -1,0 +1,51 @@
+include = "signoff/hermit_ppu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hermit_ppu/synth.v"
+odb = "build/hermit_ppu/final.odb"
+gds = "build/hermit_ppu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hermit_ppu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hermit_ppu.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hermit_ppu.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hermit_ppu.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "camera_partition"
+lef = "build/camera_partition/views/camera_partition.lef"
+gds = "build/camera_partition/final.gds"
+lib = { slow = "build/camera_partition/views/camera_partition_SS.lib", fast = "build/camera_partition/views/camera_partition_FF.lib" }
+report = "build/signoff/camera_partition/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
