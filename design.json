@@ -79,6 +79,9 @@
   "bench": {
     "top": "hermit_ppu_tb",
     "files": [
+      "tb/csr_master.sv",
+      "tb/tap_master.sv",
+      "tb/paint_checker.sv",
       "tb/hermit_ppu_tb.sv"
     ],
     "inc": [],

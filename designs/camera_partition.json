@@ -57,6 +57,9 @@
       "rtl/top/pose_multiplier.sv",
       "rtl/top/radar_intake.sv",
       "rtl/hermit_ppu.sv",
+      "tb/csr_master.sv",
+      "tb/tap_master.sv",
+      "tb/paint_checker.sv",
       "tb/hermit_ppu_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,1205 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of hermit_ppu. Each run loads one case from
+// tests/cases/<case>/, writes its registers, streams its radar frames and
+// feature maps into the block, and checks every painted record, the frame
+// order on paint_ and the per-camera counters against the case. The runs
+// differ in timing, in the resets and TAP work done around the traffic, and
+// in the figures they print.
+
+module hermit_ppu_tb;
+
+  // Register map
+  localparam logic [15:0] AddressId = 16'h0000;
+  localparam logic [15:0] AddressControl = 16'h0001;
+  localparam logic [15:0] AddressStatus = 16'h0002;
+  localparam logic [15:0] AddressPoints = 16'h0003;
+  localparam logic [15:0] AddressOdometryIndex = 16'h0004;
+  localparam logic [15:0] AddressOdometryLoad = 16'h0005;
+  localparam logic [15:0] AddressOdometryData = 16'h0008;
+  localparam logic [15:0] AddressCameraBase = 16'h0100;
+  localparam logic [15:0] AddressPartitionBase = 16'h1000;
+  localparam logic [7:0] OffsetFx = 8'h00;
+  localparam logic [7:0] OffsetGuess = 8'h04;
+  localparam logic [7:0] OffsetPainted = 8'h08;
+  localparam logic [7:0] OffsetDropped = 8'h09;
+  localparam logic [7:0] OffsetPartitionStatus = 8'h0A;
+  localparam logic [15:0] SweepRegister = 16'h016C;
+  localparam logic [31:0] IdValue = 32'h4850_5055;
+  localparam logic [31:0] IdcodeValue = 32'h1C0D_E03F;
+
+  // TAP instructions
+  localparam logic [3:0] InstructionIdcode = 4'b0001;
+  localparam logic [3:0] InstructionProgram = 4'b0100;
+  localparam logic [3:0] InstructionControl = 4'b0101;
+  localparam logic [3:0] InstructionStatus = 4'b0110;
+  localparam logic [3:0] InstructionBypass = 4'b1111;
+
+  localparam int PixelsPerMap = 1920;
+  localparam real RegPeriodNs = 5.0;
+  localparam real TckPeriodNs = 20.0;
+  localparam int CoreResetCycles = 16;
+  localparam int RegResetCycles = 8;
+  localparam real TapResetNs = 20.0;
+  localparam int ReadyHoldCycles = 8;
+  localparam longint StallLimit = 30000;
+  localparam int SweepCycles = 24;
+
+  // Clocks and resets
+  real core_period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic tck_run = 1'b1;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+
+  // Ports
+  logic radar_tvalid = 1'b0;
+  logic radar_tready;
+  logic [127:0] radar_tdata = '0;
+  logic radar_tlast = 1'b0;
+  logic feat_valid [4] = '{default: 1'b0};
+  logic feat_ready [4];
+  logic [63:0] feat_data [4] = '{default: 64'h0};
+  logic feat_last [4] = '{default: 1'b0};
+  logic paint_tvalid;
+  logic paint_tready = 1'b1;
+  logic [255:0] paint_tdata;
+  logic paint_tlast;
+  logic csr_req;
+  logic csr_we;
+  logic [15:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [95:0] scan_in = '0;
+  logic [95:0] scan_out;
+  logic scan_phase;
+
+  hermit_ppu dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .trst_n       (trst_n),
+    .radar_tvalid (radar_tvalid),
+    .radar_tready (radar_tready),
+    .radar_tdata  (radar_tdata),
+    .radar_tlast  (radar_tlast),
+    .feat0_valid  (feat_valid[0]),
+    .feat0_ready  (feat_ready[0]),
+    .feat0_data   (feat_data[0]),
+    .feat0_last   (feat_last[0]),
+    .feat1_valid  (feat_valid[1]),
+    .feat1_ready  (feat_ready[1]),
+    .feat1_data   (feat_data[1]),
+    .feat1_last   (feat_last[1]),
+    .feat2_valid  (feat_valid[2]),
+    .feat2_ready  (feat_ready[2]),
+    .feat2_data   (feat_data[2]),
+    .feat2_last   (feat_last[2]),
+    .feat3_valid  (feat_valid[3]),
+    .feat3_ready  (feat_ready[3]),
+    .feat3_data   (feat_data[3]),
+    .feat3_last   (feat_last[3]),
+    .paint_tvalid (paint_tvalid),
+    .paint_tready (paint_tready),
+    .paint_tdata  (paint_tdata),
+    .paint_tlast  (paint_tlast),
+    .csr_req      (csr_req),
+    .csr_we       (csr_we),
+    .csr_addr     (csr_addr),
+    .csr_wdata    (csr_wdata),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .scan_phase   (scan_phase)
+  );
+
+  csr_master u_csr (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .csr_req   (csr_req),
+    .csr_we    (csr_we),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack   (csr_ack),
+    .csr_rdata (csr_rdata)
+  );
+
+  tap_master u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  paint_checker u_paint (
+    .clk    (core_clk),
+    .tvalid (paint_tvalid),
+    .tready (paint_tready),
+    .tdata  (paint_tdata),
+    .tlast  (paint_tlast)
+  );
+
+  // Run options
+  string test_name = "workload";
+  string case_name = "";
+  int unsigned seed = 1;
+  int late_camera = 1;
+  int late_cycles = 2000;
+  real time_limit_ns = 3.0e6;
+
+  // Case contents
+  logic [31:0] meta [int];
+  logic [47:0] register_writes [int];
+  logic [128:0] radar_beats [int];
+  logic [63:0] pixels0 [int];
+  logic [63:0] pixels1 [int];
+  logic [63:0] pixels2 [int];
+  logic [63:0] pixels3 [int];
+  logic [127:0] expected_records [int];
+  int unsigned case_writes = 0;
+  int unsigned case_beats = 0;
+  int unsigned case_records = 0;
+  int unsigned case_frames = 0;
+  int unsigned case_points = 0;
+  int unsigned case_maps [4] = '{default: 0};
+  int unsigned case_painted [4] = '{default: 0};
+  int unsigned case_dropped [4] = '{default: 0};
+
+  // Register model
+  logic [31:0] register_model [int unsigned];
+  logic [255:0] odometry_entry [64];
+  bit odometry_known [64];
+  logic [255:0] odometry_holding = '0;
+  bit holding_known = 1'b1;
+  logic [5:0] odometry_index = '0;
+
+  // Totals since the last core reset
+  int unsigned painted_total [4] = '{default: 0};
+  int unsigned dropped_total [4] = '{default: 0};
+  int unsigned maps_total [4] = '{default: 0};
+  int unsigned frames_total = 0;
+  int unsigned points_total = 0;
+
+  // Traffic state
+  bit random_timing = 1'b0;
+  bit random_ready = 1'b0;
+  bit late_map = 1'b0;
+  bit traffic_abort = 1'b0;
+  int unsigned maps_taken [4] = '{default: 0};
+  int unsigned beats_taken = 0;
+  realtime last_feature_time = 0.0;
+  longint last_map_cycle [4] = '{default: -10};
+  longint cycle = 0;
+  longint last_progress = 0;
+  int unsigned stall_left = 0;
+  int unsigned random_state = 32'h2545_F491;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s", test_name, message);
+    $finish;
+  endtask
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return random_word() % limit;
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random_below(1000) + 1) / 1002.0;
+  endfunction
+
+  function automatic logic [15:0] partition_address(input int camera, input logic [7:0] offset);
+    return AddressPartitionBase + 16'(camera * 256) + 16'(offset);
+  endfunction
+
+  function automatic logic [63:0] pixel(input int camera, input int index);
+    case (camera)
+      0: return pixels0[index];
+      1: return pixels1[index];
+      2: return pixels2[index];
+      default: return pixels3[index];
+    endcase
+  endfunction
+
+  function automatic int pixel_count(input int camera);
+    case (camera)
+      0: return pixels0.num();
+      1: return pixels1.num();
+      2: return pixels2.num();
+      default: return pixels3.num();
+    endcase
+  endfunction
+
+  // Clocks
+  initial begin
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(0.37 * RegPeriodNs);
+    forever begin
+      #(RegPeriodNs / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // tck parks low while tck_run is 0
+  initial begin
+    #(0.61 * TckPeriodNs);
+    forever begin
+      #(TckPeriodNs / 2.0);
+      tck = tck_run ? ~tck : 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Core reset rules: outputs quiet from the second edge of a core reset to
+  // the eighth edge after its release, and no transfer in that time.
+  realtime core_change_time = 0.0;
+  int unsigned core_low_edges = 0;
+  int unsigned core_high_edges = 1000;
+  always @(posedge core_clk) begin
+    if ($realtime > core_change_time) begin
+      if (!core_rst_n) begin
+        core_low_edges = core_low_edges + 1;
+        core_high_edges = 0;
+        if (core_low_edges >= 2) check_quiet("while core_rst_n is low");
+      end else begin
+        core_low_edges = 0;
+        if (core_high_edges < 1000) core_high_edges = core_high_edges + 1;
+        if (core_high_edges <= ReadyHoldCycles) check_quiet("in the 8 cycles after core_rst_n");
+        if (core_high_edges > ReadyHoldCycles && scan_phase) fail("scan_phase high outside test mode");
+      end
+    end
+  end
+
+  // A reset edge that falls on a clock edge has no defined first cycle, so it
+  // is moved 20 ps away from any core_clk edge.
+  task automatic set_core_reset(input logic level);
+    real half;
+    real phase;
+    half = core_period_ns / 2.0;
+    phase = $realtime - half * $floor($realtime / half);
+    if (phase < 0.01 || phase > half - 0.01) #0.02;
+    core_rst_n = level;
+    core_change_time = $realtime;
+  endtask
+
+  task automatic check_quiet(input string when);
+    if (radar_tready) fail($sformatf("radar_tready high %s", when));
+    if (paint_tvalid) fail($sformatf("paint_tvalid high %s", when));
+    for (int k = 0; k < 4; k++) begin
+      if (feat_ready[k]) fail($sformatf("feat%0d_ready high %s", k, when));
+    end
+  endtask
+
+  // Watchdog
+  int unsigned csr_seen = 0;
+  int unsigned tap_seen = 0;
+  always @(posedge core_clk) begin
+    if ((radar_tvalid && radar_tready) || (paint_tvalid && paint_tready) || csr_seen != u_csr.accesses ||
+        tap_seen != u_tap.steps || !core_rst_n || !reg_rst_n)
+      last_progress <= cycle;
+    for (int k = 0; k < 4; k++) begin
+      if (feat_valid[k] && feat_ready[k]) last_progress <= cycle;
+    end
+    csr_seen <= u_csr.accesses;
+    tap_seen <= u_tap.steps;
+    if (cycle - last_progress > StallLimit) fail($sformatf("no transfer on any port for %0d cycles", StallLimit));
+    if ($realtime > time_limit_ns) fail($sformatf("run longer than %0.0f ns", time_limit_ns));
+  end
+
+  // paint_tready
+  always @(negedge core_clk) begin
+    if (!random_ready) begin
+      paint_tready = 1'b1;
+    end else if (stall_left > 0) begin
+      paint_tready = 1'b0;
+      stall_left--;
+    end else if (random_below(300) == 0) begin
+      paint_tready = 1'b0;
+      stall_left = 20 + random_below(100);
+    end else begin
+      paint_tready = random_below(4) != 0;
+    end
+  end
+
+  // Case loading
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", case_name, "/"};
+    meta.delete();
+    register_writes.delete();
+    radar_beats.delete();
+    pixels0.delete();
+    pixels1.delete();
+    pixels2.delete();
+    pixels3.delete();
+    expected_records.delete();
+
+    $readmemh({folder, "meta.hex"}, meta);
+    if (meta.num() != 16) fail($sformatf("%smeta.hex missing or not 16 lines", folder));
+    case_writes = meta[0];
+    case_beats = meta[1];
+    case_records = meta[2];
+    case_frames = meta[3];
+    for (int k = 0; k < 4; k++) begin
+      case_maps[k] = meta[4 + k];
+      case_painted[k] = meta[8 + k];
+      case_dropped[k] = meta[12 + k];
+    end
+
+    if (case_writes > 0) $readmemh({folder, "regs.hex"}, register_writes);
+    if (register_writes.num() != int'(case_writes)) fail("regs.hex does not hold meta line 0 writes");
+    if (case_beats > 0) $readmemh({folder, "radar.hex"}, radar_beats);
+    if (radar_beats.num() != int'(case_beats)) fail("radar.hex does not hold meta line 1 beats");
+    if (case_records > 0) $readmemh({folder, "expected.hex"}, expected_records);
+    if (expected_records.num() != int'(case_records)) fail("expected.hex does not hold meta line 2 records");
+    if (case_maps[0] > 0) $readmemh({folder, "feat0.hex"}, pixels0);
+    if (case_maps[1] > 0) $readmemh({folder, "feat1.hex"}, pixels1);
+    if (case_maps[2] > 0) $readmemh({folder, "feat2.hex"}, pixels2);
+    if (case_maps[3] > 0) $readmemh({folder, "feat3.hex"}, pixels3);
+    for (int k = 0; k < 4; k++) begin
+      if (pixel_count(k) != int'(case_maps[k]) * PixelsPerMap)
+        fail($sformatf("feat%0d.hex does not hold %0d maps", k, case_maps[k]));
+    end
+    if (case_frames == 0 || case_frames > 255) fail("meta line 3 must give 1 to 255 frames");
+
+    // points in the radar stream
+    case_points = 0;
+    for (int i = 0; i < int'(case_beats); i++) begin
+      if (!radar_beats[i][120]) case_points++;
+    end
+    foreach (expected_records[i]) begin
+      if (!expected_records[i][127]) fail($sformatf("expected.hex line %0d has no valid bit", i));
+      if (32'(expected_records[i][87:80]) >= case_frames) fail($sformatf("expected.hex line %0d is past the last frame", i));
+    end
+    $display("case %s: %0d writes, %0d beats, %0d points, %0d records, %0d frames, maps %0d %0d %0d %0d",
+             case_name, case_writes, case_beats, case_points, case_records, case_frames,
+             case_maps[0], case_maps[1], case_maps[2], case_maps[3]);
+  endtask
+
+  // Register model updates
+  function automatic bit is_odometry_address(input logic [15:0] address);
+    return address == AddressOdometryIndex || address == AddressOdometryLoad ||
+           (address >= AddressOdometryData && address <= AddressOdometryData + 7);
+  endfunction
+
+  function automatic void model_write(input logic [15:0] address, input logic [31:0] data);
+    int word;
+    if (address == AddressOdometryIndex) begin
+      odometry_index = data[5:0];
+    end else if (address == AddressOdometryLoad) begin
+      odometry_holding = odometry_entry[odometry_index];
+      holding_known = odometry_known[odometry_index];
+    end else if (address >= AddressOdometryData && address <= AddressOdometryData + 7) begin
+      word = int'(address[2:0]);
+      odometry_holding[32 * word +: 32] = data;
+      if (word == 7) begin
+        odometry_entry[odometry_index] = odometry_holding;
+        odometry_known[odometry_index] = holding_known;
+        odometry_index = odometry_index + 6'd1;
+      end
+    end else begin
+      register_model[32'(address)] = data;
+    end
+  endfunction
+
+  function automatic void model_core_reset();
+    register_model.delete();
+    odometry_holding = '0;
+    holding_known = 1'b1;
+    odometry_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      painted_total[k] = 0;
+      dropped_total[k] = 0;
+      maps_total[k] = 0;
+    end
+    frames_total = 0;
+    points_total = 0;
+  endfunction
+
+  // The memories belong to the BIST during a run, so the history is gone.
+  function automatic void model_bist();
+    for (int s = 0; s < 64; s++) odometry_known[s] = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] documented_mask(input logic [15:0] address);
+    logic [7:0] offset;
+    if (address == AddressControl) return 32'h0000_000F;
+    if (address >= AddressCameraBase && address < AddressCameraBase + 16'h0080) begin
+      offset = {3'b0, address[4:0]};
+      if (offset <= 8'h0B) return 32'h0000_FFFF;
+      if (offset == 8'h0C) return 32'hFFFF_FFFF;
+      if (offset == 8'h0D) return 32'h0000_FFFF;
+      if (offset >= 8'h10 && offset <= 8'h17) return 32'h00FF_FFFF;
+      return 32'h0;
+    end
+    if (address >= AddressPartitionBase && address < AddressPartitionBase + 16'h0400) begin
+      offset = address[7:0];
+      if (offset <= 8'h03) return 32'h0000_FFFF;
+      if (offset == OffsetGuess) return 32'h0000_007F;
+      return 32'h0;
+    end
+    return 32'h0;
+  endfunction
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    u_csr.write(address, data);
+    model_write(address, data);
+  endtask
+
+  // A core reset keeps the odometry history and a BIST run keeps the
+  // registers, so each needs only the other part written again.
+  task automatic apply_registers(input bit odometry, input bit others);
+    logic [15:0] address;
+    if (odometry) write_register(AddressOdometryIndex, 32'h0);
+    for (int i = 0; i < int'(case_writes); i++) begin
+      address = register_writes[i][47:32];
+      if (is_odometry_address(address) ? odometry : others) write_register(address, register_writes[i][31:0]);
+    end
+  endtask
+
+  task automatic read_back_registers();
+    foreach (register_model[address]) begin
+      if (documented_mask(16'(address)) != 32'h0)
+        u_csr.expect_value(16'(address), documented_mask(16'(address)), register_model[address]);
+    end
+  endtask
+
+  task automatic check_reset_values(input bit full);
+    u_csr.expect_value(AddressId, 32'hFFFF_FFFF, IdValue);
+    u_csr.expect_value(AddressControl, 32'hFFFF_FFFF, 32'h0000_000F);
+    u_csr.expect_value(partition_address(0, OffsetGuess), 32'hFFFF_FFFF, 32'd64);
+    if (!full) return;
+    u_csr.expect_value(AddressStatus, 32'hFFFF_FFFF, 32'h0);
+    u_csr.expect_value(AddressPoints, 32'hFFFF_FFFF, 32'h0);
+    u_csr.expect_value(AddressOdometryIndex, 32'hFFFF_FFFF, 32'h0);
+    for (int w = 0; w < 8; w++) u_csr.expect_value(AddressOdometryData + 16'(w), 32'hFFFF_FFFF, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      u_csr.expect_value(AddressCameraBase + 16'(32 * k), 32'hFFFF_FFFF, 32'h0);
+      u_csr.expect_value(AddressCameraBase + 16'(32 * k + 12), 32'hFFFF_FFFF, 32'h0);
+      u_csr.expect_value(AddressCameraBase + 16'(32 * k + 23), 32'hFFFF_FFFF, 32'h0);
+      for (int offset = 0; offset < 4; offset++)
+        u_csr.expect_value(partition_address(k, 8'(offset)), 32'hFFFF_FFFF, 32'h0);
+      u_csr.expect_value(partition_address(k, OffsetGuess), 32'hFFFF_FFFF, 32'd64);
+      u_csr.expect_value(partition_address(k, OffsetPainted), 32'hFFFF_FFFF, 32'h0);
+      u_csr.expect_value(partition_address(k, OffsetDropped), 32'hFFFF_FFFF, 32'h0);
+      u_csr.expect_value(partition_address(k, OffsetPartitionStatus), 32'hFFFF_FFFF, 32'h0);
+    end
+
+    // unmapped addresses and read-only registers
+    u_csr.write(16'h0006, 32'hFFFF_FFFF);
+    u_csr.expect_value(16'h0006, 32'hFFFF_FFFF, 32'h0);
+    u_csr.write(16'h1005, 32'hFFFF_FFFF);
+    u_csr.expect_value(16'h1005, 32'hFFFF_FFFF, 32'h0);
+    u_csr.expect_value(16'h00FF, 32'hFFFF_FFFF, 32'h0);
+    u_csr.expect_value(16'h1400, 32'hFFFF_FFFF, 32'h0);
+    u_csr.expect_value(16'hFFFF, 32'hFFFF_FFFF, 32'h0);
+    u_csr.write(AddressId, 32'h0);
+    u_csr.expect_value(AddressId, 32'hFFFF_FFFF, IdValue);
+    u_csr.write(partition_address(2, OffsetPainted), 32'h1234);
+    u_csr.expect_value(partition_address(2, OffsetPainted), 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  // Counters after a finished pass
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      u_csr.expect_value(partition_address(k, OffsetPainted), 32'hFFFF_FFFF, painted_total[k]);
+      u_csr.expect_value(partition_address(k, OffsetDropped), 32'hFFFF_FFFF, dropped_total[k]);
+      u_csr.read(partition_address(k, OffsetPartitionStatus), data);
+      if (data[2:0] != {1'b0, 1'b0, maps_total[k] > frames_total})
+        fail($sformatf("camera %0d STATUS 0x%08h after %0d maps and %0d frames", k, data, maps_total[k], frames_total));
+    end
+    u_csr.read(AddressStatus, data);
+    if (data[7:0] != frames_total[7:0]) fail($sformatf("STATUS frames finished %0d, expected %0d", data[7:0], frames_total[7:0]));
+    u_csr.expect_value(AddressPoints, 32'hFFFF_FFFF, points_total);
+  endtask
+
+  // Radar stream
+  task automatic drive_radar();
+    int gap;
+    for (int i = 0; i < int'(case_beats); i++) begin
+      if (random_timing && random_below(4) == 0) begin
+        gap = 1 + random_below(4);
+        repeat (gap) begin
+          @(negedge core_clk);
+          radar_tvalid = 1'b0;
+        end
+      end
+      @(negedge core_clk);
+      if (traffic_abort) begin
+        radar_tvalid = 1'b0;
+        return;
+      end
+      radar_tvalid = 1'b1;
+      radar_tdata = radar_beats[i][127:0];
+      radar_tlast = radar_beats[i][128];
+      forever begin
+        @(posedge core_clk);
+        if (traffic_abort) return;
+        if (radar_tready) break;
+      end
+      beats_taken++;
+    end
+    @(negedge core_clk);
+    radar_tvalid = 1'b0;
+  endtask
+
+  function automatic bit others_have_map(input int camera, input int map);
+    for (int k = 0; k < 4; k++) begin
+      if (k != camera && int'(case_maps[k]) > map && int'(maps_taken[k]) <= map) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Feature stream of one camera
+  task automatic drive_features(input int camera);
+    int gap;
+    for (int map = 0; map < int'(case_maps[camera]); map++) begin
+      if (late_map && camera == late_camera) begin
+        @(negedge core_clk);
+        feat_valid[camera] = 1'b0;
+        while (!others_have_map(camera, map) && !traffic_abort) @(posedge core_clk);
+        repeat (late_cycles) @(posedge core_clk);
+      end
+      for (int beat = 0; beat < PixelsPerMap; beat++) begin
+        if (random_timing && random_below(4) == 0) begin
+          gap = 1 + random_below(4);
+          repeat (gap) begin
+            @(negedge core_clk);
+            feat_valid[camera] = 1'b0;
+          end
+        end
+        @(negedge core_clk);
+        if (traffic_abort) begin
+          feat_valid[camera] = 1'b0;
+          return;
+        end
+        feat_valid[camera] = 1'b1;
+        feat_data[camera] = pixel(camera, map * PixelsPerMap + beat);
+        feat_last[camera] = beat == PixelsPerMap - 1;
+        forever begin
+          @(posedge core_clk);
+          if (traffic_abort) return;
+          if (feat_ready[camera]) break;
+        end
+        if (beat == 0 && cycle <= last_map_cycle[camera] + 1)
+          fail($sformatf("feat%0d_ready was high in the cycle after a map's last beat", camera));
+      end
+      last_map_cycle[camera] = cycle;
+      maps_taken[camera]++;
+      maps_total[camera]++;
+      if ($realtime > last_feature_time) last_feature_time = $realtime;
+    end
+    @(negedge core_clk);
+    feat_valid[camera] = 1'b0;
+    feat_last[camera] = 1'b0;
+  endtask
+
+  task automatic wait_for_frames();
+    while (u_paint.frames_done < case_frames && !traffic_abort) @(posedge core_clk);
+  endtask
+
+  // One pass of the case; returns early when a core reset aborts it
+  task automatic run_pass();
+    logic [127:0] record;
+    longint start_cycle;
+    u_paint.clear();
+    foreach (expected_records[i]) begin
+      record = expected_records[i];
+      record[87:80] = record[87:80] + frames_total[7:0];
+      u_paint.add(record);
+    end
+    u_paint.start(frames_total[7:0], case_frames);
+    traffic_abort = 1'b0;
+    beats_taken = 0;
+    last_feature_time = 0.0;
+    for (int k = 0; k < 4; k++) maps_taken[k] = 0;
+    start_cycle = cycle;
+
+    fork
+      drive_radar();
+      drive_features(0);
+      drive_features(1);
+      drive_features(2);
+      drive_features(3);
+      wait_for_frames();
+    join
+
+    if (traffic_abort) begin
+      $display("pass aborted after %0d beats and %0d records", beats_taken, u_paint.records_received);
+      return;
+    end
+    // the scoreboard stays armed, so a beat after the pass fails the run
+    u_paint.finish_check();
+    for (int k = 0; k < 4; k++) begin
+      painted_total[k] += case_painted[k];
+      dropped_total[k] += case_dropped[k];
+    end
+    frames_total += case_frames;
+    points_total += case_points;
+    $display("pass of %0d frames and %0d records in %0d cycles", case_frames, case_records, cycle - start_cycle);
+    check_counters();
+  endtask
+
+  task automatic wait_mid_traffic();
+    @(posedge core_clk);
+    while (beats_taken < case_beats / 2 && u_paint.frames_done < case_frames) @(posedge core_clk);
+  endtask
+
+  // Resets
+  task automatic abort_traffic();
+    traffic_abort = 1'b1;
+    radar_tvalid = 1'b0;
+    for (int k = 0; k < 4; k++) feat_valid[k] = 1'b0;
+    u_paint.stop();
+    model_core_reset();
+  endtask
+
+  task automatic pulse_core_reset();
+    set_core_reset(1'b0);
+    abort_traffic();
+    #(CoreResetCycles * core_period_ns);
+    set_core_reset(1'b1);
+  endtask
+
+  task automatic pulse_reg_reset();
+    reg_rst_n = 1'b0;
+    #(RegResetCycles * RegPeriodNs);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_tap_reset();
+    trst_n = 1'b0;
+    u_tap.park();
+    #(TapResetNs);
+    trst_n = 1'b1;
+  endtask
+
+  // Called just after an edge, this keeps the reset edges within the same
+  // half period, so a release a whole number of periods later leaves the next
+  // falling edge for the first access.
+  task automatic half_period_offset(input real period);
+    #(0.45 * period * random_fraction());
+  endtask
+
+  task automatic wait_core_ready();
+    repeat (ReadyHoldCycles + 2) @(posedge core_clk);
+  endtask
+
+  // TAP
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    u_tap.shift_ir(code, captured);
+    if (captured[1:0] != 2'b01) fail($sformatf("instruction register captured %b", captured));
+  endtask
+
+  // From Test-Logic-Reset to Run-Test/Idle. TMS stays high for the two tck
+  // cycles of the trst_n synchronizer, which keeps a TAP that is already out
+  // of reset in Test-Logic-Reset too.
+  task automatic tap_to_idle();
+    u_tap.move(1'b1);
+    u_tap.move(1'b1);
+    u_tap.move(1'b0);
+  endtask
+
+  // IDCODE straight out of Test-Logic-Reset
+  task automatic idcode_after_reset();
+    logic [255:0] captured;
+    tap_to_idle();
+    u_tap.shift_dr('0, 32, captured);
+    if (captured[31:0] != IdcodeValue) fail($sformatf("IDCODE after TAP reset is 0x%08h", captured[31:0]));
+  endtask
+
+  task automatic check_bypass(input logic [3:0] code);
+    logic [255:0] captured;
+    logic [255:0] pattern;
+    tap_instruction(code);
+    pattern = {224'h0, random_word()};
+    u_tap.shift_dr(pattern, 32, captured);
+    if (captured[0] != 1'b0 || captured[31:1] != pattern[30:0])
+      fail($sformatf("instruction %b is not a one-bit bypass: sent 0x%08h, got 0x%08h", code, pattern[31:0], captured[31:0]));
+  endtask
+
+  function automatic logic [23:0] march_element(input bit down, input int count, input logic [15:0] operations);
+    logic [23:0] element;
+    element = '0;
+    element[0] = 1'b1;
+    element[1] = down;
+    element[4:2] = 3'(count - 1);
+    element[20:5] = operations;
+    return element;
+  endfunction
+
+  // March C-. An operation is {polarity, write} with the write flag in the
+  // lower bit.
+  function automatic logic [191:0] march_c_minus();
+    logic [191:0] program_bits;
+    program_bits = '0;
+    program_bits[0 +: 24] = march_element(1'b0, 1, 16'b01);
+    program_bits[24 +: 24] = march_element(1'b0, 2, {12'b0, 2'b11, 2'b00});
+    program_bits[48 +: 24] = march_element(1'b0, 2, {12'b0, 2'b01, 2'b10});
+    program_bits[72 +: 24] = march_element(1'b1, 2, {12'b0, 2'b11, 2'b00});
+    program_bits[96 +: 24] = march_element(1'b1, 2, {12'b0, 2'b01, 2'b10});
+    program_bits[120 +: 24] = march_element(1'b0, 1, 16'b00);
+    return program_bits;
+  endfunction
+
+  task automatic write_bist_control(input logic [7:0] value);
+    logic [255:0] captured;
+    tap_instruction(InstructionControl);
+    u_tap.shift_dr({248'h0, value}, 8, captured);
+  endtask
+
+  // paint_ is not judged while the memories belong to the BIST
+  task automatic run_bist(input logic [1:0] background);
+    logic [255:0] captured;
+    int polls;
+    u_paint.stop();
+    write_bist_control({4'h0, background, 2'b01});
+    write_bist_control({4'h0, background, 2'b11});
+    model_bist();
+    repeat (10) u_tap.move(1'b0);
+    tap_instruction(InstructionStatus);
+    polls = 0;
+    forever begin
+      u_tap.shift_dr('0, 32, captured);
+      if (captured[0]) break;
+      polls++;
+      if (polls > 200) fail($sformatf("MBIST_STATUS done not set, status 0x%08h", captured[31:0]));
+    end
+    if (captured[1])
+      fail($sformatf("memory BIST background %0d failed: memory %0d address %0d element %0d",
+                     background, captured[7:2], captured[15:8], captured[18:16]));
+    $display("memory BIST background %0d done after %0d polls", background, polls);
+    write_bist_control(8'h00);
+  endtask
+
+  // Odometry slots that the case reads
+  bit slot_used [64];
+  task automatic find_used_slots();
+    logic [31:0] frame_start;
+    logic [31:0] moment;
+    logic [31:0] offset;
+    logic [31:0] period;
+    bit first;
+    for (int s = 0; s < 64; s++) slot_used[s] = 1'b0;
+    first = 1'b1;
+    frame_start = '0;
+    for (int i = 0; i < int'(case_beats); i++) begin
+      moment = radar_beats[i][91:60];
+      slot_used[moment[15:10]] = 1'b1;
+      if (first) begin
+        frame_start = moment;
+        for (int k = 0; k < 4; k++) begin
+          offset = register_model.exists(32'(AddressCameraBase) + 32'(32 * k + 12)) ?
+                   register_model[32'(AddressCameraBase) + 32'(32 * k + 12)] : 32'h0;
+          period = register_model.exists(32'(AddressCameraBase) + 32'(32 * k + 13)) ?
+                   {16'h0, register_model[32'(AddressCameraBase) + 32'(32 * k + 13)][15:0]} : 32'h0;
+          for (int g = 0; g < 128; g++) begin
+            moment = frame_start + offset + 32'(g) * period;
+            slot_used[moment[15:10]] = 1'b1;
+          end
+        end
+      end
+      first = radar_beats[i][128];
+    end
+  endtask
+
+  task automatic check_odometry_entry(input int slot);
+    write_register(AddressOdometryIndex, 32'(slot));
+    write_register(AddressOdometryLoad, 32'h0);
+    for (int w = 0; w < 8; w++)
+      u_csr.expect_value(AddressOdometryData + 16'(w), 32'hFFFF_FFFF, odometry_holding[32 * w +: 32]);
+  endtask
+
+  // Unused entries get new contents, used ones are written again unchanged.
+  int unsigned fresh_slots [$];
+  task automatic exercise_odometry();
+    int slot;
+    int rewritten;
+    logic [31:0] word;
+    find_used_slots();
+    fresh_slots.delete();
+    rewritten = 0;
+    read_back_registers();
+    slot = int'(random_below(64));
+    for (int i = 0; i < 64; i++) begin
+      slot = (slot + 1) % 64;
+      if (!slot_used[slot] && fresh_slots.size() < 3) begin
+        write_register(AddressOdometryIndex, 32'(slot));
+        for (int w = 0; w < 8; w++) begin
+          word = random_word();
+          write_register(AddressOdometryData + 16'(w), word);
+        end
+        u_csr.expect_value(AddressOdometryIndex, 32'hFFFF_FFFF, 32'((slot + 1) % 64));
+        check_odometry_entry(slot);
+        fresh_slots.push_back(slot);
+      end else if (slot_used[slot] && odometry_known[slot] && rewritten < 3) begin
+        check_odometry_entry(slot);
+        for (int w = 0; w < 8; w++) write_register(AddressOdometryData + 16'(w), odometry_holding[32 * w +: 32]);
+        u_csr.expect_value(AddressOdometryIndex, 32'hFFFF_FFFF, 32'((slot + 1) % 64));
+        rewritten++;
+      end
+    end
+    $display("odometry: %0d new entries, %0d entries in use written again", fresh_slots.size(), rewritten);
+  endtask
+
+  // A map whose last beat comes early sets the length error bit.
+  task automatic short_map(input int camera);
+    int accepted;
+    logic [31:0] data;
+    for (int beat = 0; beat < 100; beat++) begin
+      @(negedge core_clk);
+      feat_valid[camera] = 1'b1;
+      feat_data[camera] = {random_word(), random_word()};
+      feat_last[camera] = beat == 99;
+      forever begin
+        @(posedge core_clk);
+        if (feat_ready[camera]) break;
+      end
+    end
+    maps_total[camera]++;
+    @(negedge core_clk);
+    feat_last[camera] = 1'b0;
+    accepted = 0;
+    repeat (200) begin
+      @(posedge core_clk);
+      if (feat_ready[camera]) accepted++;
+    end
+    if (accepted != 0) fail($sformatf("feat%0d_ready high %0d times with a complete map", camera, accepted));
+    u_csr.read(partition_address(camera, OffsetPartitionStatus), data);
+    if (data[2:0] != 3'b101) fail($sformatf("camera %0d STATUS 0x%08h after a short map", camera, data));
+    u_csr.write(partition_address(camera, OffsetPartitionStatus), 32'hFFFF_FFFF);
+    u_csr.read(partition_address(camera, OffsetPartitionStatus), data);
+    if (data[2:0] != 3'b001) fail($sformatf("camera %0d STATUS 0x%08h after clearing the error", camera, data));
+  endtask
+
+  // Runs
+  task automatic run_measured(input string figure);
+    apply_registers(1'b1, 1'b1);
+    run_pass();
+    $display("FIGURE %s %0.1f", figure, u_paint.last_beat_time - last_feature_time);
+  endtask
+
+  task automatic run_rate(input string figure);
+    real worst;
+    real rate;
+    apply_registers(1'b1, 1'b1);
+    run_pass();
+    worst = -1.0;
+    for (int k = 0; k < 4; k++) begin
+      rate = u_paint.cycles_per_record(k);
+      if (rate >= 0.0) begin
+        $display("camera %0d: %0d records, %0.2f cycles a record over the middle half", k, u_paint.camera_records[k], rate);
+        if (rate > worst) worst = rate;
+      end
+    end
+    if (worst < 0.0) fail("no camera painted enough records to measure");
+    $display("FIGURE %s %0.2f", figure, worst);
+  endtask
+
+  task automatic run_odometry();
+    apply_registers(1'b1, 1'b1);
+    fork
+      run_pass();
+      exercise_odometry();
+    join
+    foreach (fresh_slots[i]) check_odometry_entry(int'(fresh_slots[i]));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic completed;
+    check_reset_values(1'b1);
+    apply_registers(1'b1, 1'b1);
+
+    // reg_rst_n during a read and trst_n with tck running, both in traffic
+    fork
+      run_pass();
+      begin
+        wait_mid_traffic();
+        fork
+          u_csr.access(1'b0, AddressId, 32'h0, data, completed);
+          begin
+            wait (csr_req);
+            repeat (3) @(posedge reg_clk);
+            half_period_offset(RegPeriodNs);
+            pulse_reg_reset();
+          end
+        join
+        u_csr.expect_value(AddressId, 32'hFFFF_FFFF, IdValue);
+        @(posedge tck);
+        half_period_offset(TckPeriodNs);
+        pulse_tap_reset();
+        idcode_after_reset();
+      end
+    join
+
+    // core_rst_n alone in traffic, then a clean pass
+    fork
+      run_pass();
+      begin
+        wait_mid_traffic();
+        #(core_period_ns * random_fraction());
+        pulse_core_reset();
+        u_csr.expect_value(partition_address(0, OffsetFx), 32'hFFFF_FFFF, 32'h0);
+        u_csr.expect_value(AddressControl, 32'hFFFF_FFFF, 32'h0000_000F);
+      end
+    join
+    wait_core_ready();
+    apply_registers(1'b0, 1'b1);
+    run_pass();
+
+    // all three together in traffic, then a clean pass
+    fork
+      run_pass();
+      begin
+        wait_mid_traffic();
+        @(posedge reg_clk);
+        half_period_offset(RegPeriodNs);
+        fork
+          pulse_core_reset();
+          pulse_reg_reset();
+          pulse_tap_reset();
+        join
+        fork
+          u_csr.expect_value(partition_address(1, OffsetGuess), 32'hFFFF_FFFF, 32'd64);
+          idcode_after_reset();
+        join
+      end
+    join
+    wait_core_ready();
+    apply_registers(1'b0, 1'b1);
+    run_pass();
+
+    // a request that arrives during a core reset is held
+    fork
+      pulse_core_reset();
+      begin
+        #(4 * core_period_ns);
+        u_csr.expect_value(AddressControl, 32'hFFFF_FFFF, 32'h0000_000F);
+      end
+    join
+
+    sweep_resets();
+  endtask
+
+  // Each reset, and the core and register resets together, in every half
+  // reg_clk cycle of a write to a 32-bit register.
+  task automatic sweep_resets();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic completed;
+    bit acknowledged;
+    int landed;
+    for (int kind = 0; kind < 3; kind++) begin
+      landed = 0;
+      for (int delay = 0; delay < 2 * SweepCycles; delay++) begin
+        old_value = random_word();
+        new_value = ~old_value;
+        if (kind == 0) write_register(SweepRegister, old_value);
+        acknowledged = 1'b0;
+        fork
+          u_csr.access(1'b1, SweepRegister, new_value, data, completed);
+          begin
+            wait (csr_req);
+            repeat (delay) @(posedge reg_clk or negedge reg_clk);
+            half_period_offset(RegPeriodNs);
+            acknowledged = u_csr.ack_seen;
+            case (kind)
+              0: pulse_reg_reset();
+              1: pulse_core_reset();
+              default: begin
+                fork
+                  pulse_core_reset();
+                  pulse_reg_reset();
+                join
+              end
+            endcase
+          end
+        join
+        if (kind == 1 && !completed) fail($sformatf("write cut short by core_rst_n %0d half cycles into it", delay));
+        u_csr.read(SweepRegister, data);
+        if (kind == 0) begin
+          if (data != old_value && data != new_value)
+            fail($sformatf("write partly applied: 0x%08h from 0x%08h to 0x%08h, reset %0d half cycles in", data, old_value, new_value, delay));
+          if (acknowledged && data != new_value) fail($sformatf("acknowledged write lost, reset %0d half cycles in", delay));
+        end else begin
+          if (data != 32'h0 && data != new_value)
+            fail($sformatf("write partly applied: 0x%08h, new 0x%08h, reset %0d half cycles in", data, new_value, delay));
+        end
+        if (data == new_value) landed++;
+        wait_core_ready();
+      end
+      $display("reset sweep %0d: %0d of %0d writes applied", kind, landed, 2 * SweepCycles);
+    end
+  endtask
+
+  task automatic run_tap();
+    logic [255:0] captured;
+
+    // TAP reset with tck stopped
+    tap_to_idle();
+    tap_instruction(InstructionBypass);
+    tck_run = 1'b0;
+    #(TckPeriodNs);
+    pulse_tap_reset();
+    #(TckPeriodNs * random_fraction());
+    tck_run = 1'b1;
+    idcode_after_reset();
+    tap_instruction(InstructionIdcode);
+    u_tap.shift_dr('0, 32, captured);
+    if (captured[31:0] != IdcodeValue) fail($sformatf("IDCODE is 0x%08h", captured[31:0]));
+    check_bypass(InstructionBypass);
+    check_bypass(4'b0010);
+
+    apply_registers(1'b1, 1'b1);
+    run_pass();
+
+    // march C- over every memory with two backgrounds
+    tap_instruction(InstructionProgram);
+    u_tap.shift_dr({64'h0, march_c_minus()}, 192, captured);
+    run_bist(2'd0);
+    run_bist(2'd1);
+    apply_registers(1'b1, 1'b0);
+    run_pass();
+
+    // trst_n with tck stopped in the middle of a run
+    u_paint.stop();
+    write_bist_control(8'h01);
+    write_bist_control(8'h03);
+    model_bist();
+    repeat (20) u_tap.move(1'b0);
+    tck_run = 1'b0;
+    #(TckPeriodNs);
+    pulse_tap_reset();
+    tck_run = 1'b1;
+    idcode_after_reset();
+    repeat (20) @(posedge core_clk);
+    apply_registers(1'b1, 1'b0);
+    run_pass();
+  endtask
+
+  task automatic run_edges();
+    apply_registers(1'b1, 1'b1);
+    run_pass();
+    short_map(0);
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("late_camera=%d", late_camera));
+    void'($value$plusargs("late_cycles=%d", late_cycles));
+    void'($value$plusargs("time_limit_ns=%f", time_limit_ns));
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    for (int s = 0; s < 64; s++) begin
+      odometry_entry[s] = '0;
+      odometry_known[s] = 1'b0;
+    end
+    case (test_name)
+      "resets": case_name = "passes";
+      "tap": case_name = "edges";
+      "late_maps": case_name = "frames";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period_ns);
+    load_case();
+
+    // Power-on reset at the minimum lengths. The resets start high so that
+    // flops with an asynchronous reset see a falling edge.
+    #0.1;
+    set_core_reset(1'b0);
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    fork
+      #(CoreResetCycles * core_period_ns) set_core_reset(1'b1);
+      #(RegResetCycles * RegPeriodNs) reg_rst_n = 1'b1;
+      #(TapResetNs) trst_n = 1'b1;
+    join
+    wait_core_ready();
+    if (test_name != "resets") check_reset_values(1'b0);
+
+    case (test_name)
+      "workload": run_measured("paint_latency_ns");
+      "sorted": run_measured("sorted_latency_ns");
+      "two_pass": run_rate("two_pass_cycles");
+      "three_pass": run_rate("three_pass_cycles");
+      "frames", "passes": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        apply_registers(1'b1, 1'b1);
+        run_pass();
+      end
+      "edges": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        run_edges();
+      end
+      "odometry": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        run_odometry();
+      end
+      "resets": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        run_resets();
+      end
+      "tap": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        run_tap();
+      end
+      "late_maps": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        late_map = 1'b1;
+        apply_registers(1'b1, 1'b1);
+        run_pass();
+      end
+      default: fail("unknown test");
+    endcase
+
+    $display("register accesses %0d, longest %0d reg_clk cycles to csr_ack", u_csr.accesses, u_csr.longest_access);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
