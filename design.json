@@ -29,6 +29,7 @@
     "rtl/test/clock_control.sv",
     "rtl/test/mbist_engine.sv",
     "rtl/test/tap_controller.sv",
+    "rtl/top/feature_skid.sv",
     "rtl/top/field_of_view.sv",
     "rtl/top/motion_compensation.sv",
     "rtl/top/odometry_history.sv",
@@ -39,6 +40,8 @@
     "rtl/top/pose_mac.sv",
     "rtl/top/pose_multiplier.sv",
     "rtl/top/radar_intake.sv",
+    "rtl/top/register_port.sv",
+    "rtl/top/top_registers.sv",
     "rtl/hermit_ppu.sv"
   ],
   "inc": [],

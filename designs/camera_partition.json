@@ -46,6 +46,7 @@
       "rtl/test/clock_control.sv",
       "rtl/test/mbist_engine.sv",
       "rtl/test/tap_controller.sv",
+      "rtl/top/feature_skid.sv",
       "rtl/top/field_of_view.sv",
       "rtl/top/motion_compensation.sv",
       "rtl/top/odometry_history.sv",
@@ -56,6 +57,8 @@
       "rtl/top/pose_mac.sv",
       "rtl/top/pose_multiplier.sv",
       "rtl/top/radar_intake.sv",
+      "rtl/top/register_port.sv",
+      "rtl/top/top_registers.sv",
       "rtl/hermit_ppu.sv",
       "tb/csr_master.sv",
       "tb/tap_master.sv",

@@ -22,7 +22,7 @@ if {$top eq "hermit_ppu"} {
 }
 
 # Generic synthesis, registers keep their names for the equivalence checks
-synth -top $top -flatten -noabc
+synth -top $top -flatten -noabc -booth -extra-map +/choices/han-carlson.v
 opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*

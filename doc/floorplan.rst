@@ -1,0 +1,47 @@
+Floorplan and clocking
+======================
+
+Partition
+---------
+
+The partition's outline follows from its synthesized area. The floorplan script sums the area of every instance after scan replacement (standard cells and the eleven memories), divides it by the 52% utilization of the specification and makes the core 1.5 times as tall as it is wide, with the long edge toward the spine. The core is rounded to four sites in x and two rows in y, and the die adds a margin of five rows on every side. In the trial synthesis this gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - instances after scan replacement
+     - 12,528 um2 (37,803 cells, 6,447 scan flops)
+   * - memories
+     - 8 x 702.2 + 3 x 361.2 = 6,701 um2
+   * - core
+     - 126.79 x 190.62 um (24,169 um2, 51.8% utilized)
+   * - die
+     - 129.49 x 193.32 um
+
+The plan's estimate was a core of about 114 x 170 um for 24,000 cells. The synthesized partition has 37,803 cells, so the outline grew to match. The outline is fixed at RTL freeze.
+
+All signal pins are on the east edge, which faces the spine. Pins of ``point_``, ``ret_``, ``pose_``, ``cfg_``, ``mbist_`` and scan take the southern 55% of the edge, ``clk`` and ``rst_n`` sit at 60 to 70%, and ``feat_`` takes the northern quarter. Pins are on M4, the horizontal layer nearest the cells.
+
+The eight bank memories form two blocks at the north end, near the feature pins. Each block holds two banks (block 0 banks 0 and 1, block 1 banks 2 and 3) as a back-to-back pair of columns, and each column stacks the bank's two memories. The west column of a pair is in R0 with its pins facing west, and the east column in MY with its pins facing east, so every pin faces a channel. Channels are 15.12 um wide, because rows under 14 um beside a memory get no tap cells. The gather lanes sit in the channel between the two blocks. The three pose-table memories stack at the south-west corner in MY, with their pins facing east into the projection loop, which sits between them and the port edge. Standard cells keep 1 um from every memory.
+
+The grid has M1 rails, M2 followpins, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um). M6 carries the power pins that the top joins from M7. The M5 straps that cross a memory reach its M4 supply bars. Signals route on M2 to M6.
+
+Top
+---
+
+The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 6.48 um apart, and the gap is kept free of cells. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
+
+Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
+
+One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins.
+
+Clocks and modes
+----------------
+
+``core_clk`` enters the clock controller, which drives four integrated clock gates. Gate 0 clocks the top's registers and ``u_camera0``, and gate k clocks ``u_camera{k}``. In func and mbist every gate is open. In shift, gate k passes the core pulse at counter value k, so its clock is ``create_generated_clock -edges {1+2k 2+2k 9+2k}`` of ``core_clk``, and the phase groups are 1 ns apart. In capture all four gates pass counter value 0. In test mode ``reg_clk`` and ``tck`` are replaced by the phase 0 clock through clock muxes, so every register except the reset synchronizers, the clock controller and the TAP's asynchronously reset flops is on a chain.
+
+Each scan chain of camera k is launched on phase k and then passes through a top segment on phase 0, which samples at 4 ns what phase k launched at k ns. This gives 4-k ns of setup and k ns of hold margin at each crossing.
+
+``scan_en`` is registered in the clock controller and changes only at a counter wrap, with all four gates closed for the round before and the round after the change. The registered scan enable therefore has at least four core cycles before the next pulse that uses it.
