@@ -123,9 +123,9 @@ All data ports are on ``core_clk`` unless the table says otherwise. Every input 
      - 1 for shift, 0 for capture; takes effect at a phase-counter wrap
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 96
+     - 176
      - phase clocks
-     - scan chains, ``scan_in[24k+j]`` enters partition k
+     - scan chains, ``scan_in[44k+j]`` enters partition k
    * - ``scan_phase``
      - out
      - 1
@@ -476,4 +476,4 @@ While the BIST enable bit is set the memories belong to the BIST, and the data p
 Scan
 ----
 
-``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[24k+j]`` through camera k and then through a segment of the top to ``scan_out[24k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change.
+``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[44k+j]`` through camera k and then through a segment of the top to ``scan_out[44k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change.

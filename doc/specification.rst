@@ -119,7 +119,7 @@ Every partition port is registered inside the partition, within a few microns of
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 44
      - scan chains (outputs tied low in the RTL; the chains are stitched in the layout)
    * - ``feat_valid``, ``feat_ready``, ``feat_last``, ``feat_data``
      - in, out, in, in

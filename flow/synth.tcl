@@ -15,11 +15,13 @@ foreach lib [glob $kit/lib/fakeram*.lib] {
 
 # RTL
 set sources [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
-read_slang --top $top {*}$sources
-hierarchy -check -top $top
+# The top sees each partition as a black box, since the partition is hardened on its own
+set slang_options {}
 if {$top eq "hermit_ppu"} {
-    blackbox camera_partition
+    set slang_options {--blackboxed-module camera_partition}
 }
+read_slang --top $top {*}$slang_options {*}$sources
+hierarchy -check -top $top
 
 # Generic synthesis, registers keep their names for the equivalence checks
 synth -top $top -flatten -noabc -booth -extra-map +/choices/han-carlson.v

@@ -5,7 +5,7 @@ package hermit_pkg;
   localparam int LANES_DEFAULT = 8;
 
   // Scan chains per partition
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 44;
 
   // Image and feature map
   localparam int IMAGE_COLUMNS = 1920;

@@ -55,8 +55,8 @@ module hermit_ppu
 
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [95:0]  scan_in,
-  output logic [95:0]  scan_out,
+  input  logic [4*hermit_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [4*hermit_pkg::SCAN_CHAINS-1:0] scan_out,
   output logic         scan_phase
 );
 

@@ -79,8 +79,8 @@ module hermit_ppu_tb;
   logic tdo;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [95:0] scan_in = '0;
-  logic [95:0] scan_out;
+  logic [175:0] scan_in = '0;
+  logic [175:0] scan_out;
   logic scan_phase;
 
   hermit_ppu dut (

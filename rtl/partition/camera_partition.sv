@@ -11,9 +11,9 @@ module camera_partition #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [23:0]  scan_in,
+  input  logic [hermit_pkg::SCAN_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [23:0]  scan_out,
+  output logic [hermit_pkg::SCAN_CHAINS-1:0] scan_out,
   input  logic         feat_valid,
   output logic         feat_ready,
   input  logic         feat_last,
@@ -47,6 +47,13 @@ module camera_partition #(
 
   import hermit_pkg::*;
 
+  // Reset, registered next to its pin before it fans out to every register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int RETURN_DEPTH = 4;
 
   assign scan_out = '0;
@@ -72,7 +79,7 @@ module camera_partition #(
   logic [16:0]  mbist_command_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       feat_valid_q <= 1'b0;
       feat_last_q <= 1'b0;
       feat_data_q <= '0;
@@ -139,7 +146,7 @@ module camera_partition #(
 
   feature_intake u_feature_intake (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .beat_valid   (feat_valid_q),
     .beat_last    (feat_last_q),
     .beat_data    (feat_data_q),
@@ -155,7 +162,7 @@ module camera_partition #(
 
   feature_banks u_feature_banks (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .write_enable  (bank_write),
     .write_bank    (bank_select),
     .write_address (bank_write_address),
@@ -176,7 +183,7 @@ module camera_partition #(
 
   pose_table u_pose_table (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .write_valid    (pose_valid_q),
     .write_group    (pose_addr_q),
     .write_data     (pose_data_q),
@@ -207,7 +214,7 @@ module camera_partition #(
 
   point_queue u_point_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .point_valid   (point_valid_q),
     .point_marker  (point_marker_q),
     .point_frame   (point_frame_q),
@@ -244,7 +251,7 @@ module camera_partition #(
 
   projection_loop u_projection_loop (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .start_valid    (start_valid),
     .start_ready    (start_ready),
     .start_point    (start_point),
@@ -279,7 +286,7 @@ module camera_partition #(
     .LANES (LANES)
   ) u_bilinear_gather (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_painted (result_painted),
@@ -306,7 +313,7 @@ module camera_partition #(
     .DEPTH (RETURN_DEPTH)
   ) u_return_queue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n              (reset_n),
     .reserve          (point_reserved),
     .record_valid     (record_valid),
     .record           (record),
@@ -323,7 +330,7 @@ module camera_partition #(
   // Registers
   partition_registers u_registers (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n             (reset_n),
     .request_valid   (cfg_valid_q),
     .request_write   (cfg_write_q),
     .request_address (cfg_addr_q),
@@ -358,7 +365,7 @@ module camera_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       mbist_status <= '0;
     end else begin
       mbist_status <= status_next;
