@@ -37,7 +37,7 @@ synth-partition: build/$(PARTITION)/synth.v
 build/$(PARTITION)/2_floorplan.odb: build/$(PARTITION)/synth.v flow/platform.tcl flow/floorplan_partition.tcl flow/pdn_partition.tcl flow/scan_replace.tcl constraints/$(PARTITION).sdc
 	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(THREADS) -log build/$(PARTITION)/floorplan.log flow/floorplan_partition.tcl
 
-build/$(PARTITION)/3_place.odb: build/$(PARTITION)/2_floorplan.odb flow/place.tcl
+build/$(PARTITION)/3_place.odb: build/$(PARTITION)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(THREADS) -log build/$(PARTITION)/place.log flow/place.tcl
 place-partition: build/$(PARTITION)/3_place.odb
 
@@ -57,10 +57,10 @@ build/$(TOP)/synth.v: $(KIT_DIR)/.done $(RTL_FILES) flow/synth.tcl flow/rtl.f
 synth-top: build/$(TOP)/synth.v
 
 build/$(TOP)/2_floorplan.odb: build/$(TOP)/synth.v build/$(PARTITION)/views/.done flow/platform.tcl flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_replace.tcl constraints/$(TOP).sdc
-	LEVEL=$(TOP) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/floorplan.log flow/floorplan_top.tcl
+	LEVEL=$(TOP) FLOW_FREE_TEST=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/floorplan.log flow/floorplan_top.tcl
 
-build/$(TOP)/3_place.odb: build/$(TOP)/2_floorplan.odb flow/place.tcl
-	LEVEL=$(TOP) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
+build/$(TOP)/3_place.odb: build/$(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+	LEVEL=$(TOP) FLOW_FREE_TEST=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
 place-top: build/$(TOP)/3_place.odb
 
 # Checks of the project's own
@@ -72,3 +72,16 @@ model:
 
 clean:
 	rm -rf build/$(PARTITION) build/$(TOP)
+
+# Placed partition against its constraints, legality and supplies, once per mode
+.PHONY: check-placed
+check-placed: build/$(PARTITION)/3_place.odb
+	status=0; \
+	for mode in func shift capture mbist; do \
+	  LEVEL=$(PARTITION) SIGNOFF_MODE=$$mode CORNER=SS openroad -exit -no_init -threads $(THREADS) \
+	    -log build/$(PARTITION)/check_placed_$$mode.log flow/check_placed.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The flow part of CI: the partition through placement and its checks
+ci-flow: check-floorplan check-placed

@@ -89,7 +89,9 @@
   "model": "refmodel/hermit_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

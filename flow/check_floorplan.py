@@ -16,18 +16,20 @@ TOP_LAYER = "M6"
 MAX_CHAIN_FLOPS = 250
 CHAIN_BALANCE = 0.05
 
-# Our own reading of them. Feature pins stay above the 60% mark of the port edge and the other
-# bus pins below it, because the south group holds nearly nine in ten of the pins. A macro's pins
-# must face at least 5 um of free core, so their registers and wires have room.
-PIN_DIVIDE = 0.6
-SOUTH_GROUPS = ("point_", "ret_", "pose_", "cfg_", "mbist_")
-MIN_CHANNEL_UM = 5.0
+# Partition memories
 BANK_MASTER = "fakeram_256x64"
 BANK_COUNT = 8
 BANK_ORIENTATIONS = ("R0", "MY")
 POSE_MASTER = "fakeram7_128x64"
 POSE_COUNT = 3
 
+# Pin groups and channels as the floorplan document places them. Rows under 14 um beside a memory
+# get no tap cells, so a narrower channel in front of memory pins cannot hold their logic.
+NORTH_GROUPS = ("feat_",)
+NORTH_FROM = 0.75
+SOUTH_GROUPS = ("point_", "ret_", "pose_", "cfg_", "mbist_", "scan_")
+SOUTH_TO = 0.55
+MIN_CHANNEL_UM = 14.0
 
 def load(path):
     db = odb.dbDatabase.create()
@@ -103,7 +105,7 @@ class Floorplan:
     def keep_outs(self):
         cells = []
         for inst in self.insts:
-            if inst.getMaster().isBlock():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
                 continue
             box = inst.getBBox()
             cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), inst))
@@ -218,19 +220,17 @@ class Floorplan:
         for bterm, bpins in self.signal_pins():
             name = bterm.getName()
             heights = [(box.yMin() + box.yMax()) / 2 - self.die.yMin() for bpin in bpins for box in bpin.getBoxes()]
-            if not heights:
-                continue
-            if name.startswith("feat_"):
+            if name.startswith(NORTH_GROUPS):
                 north.extend(heights)
             elif name.startswith(SOUTH_GROUPS):
                 south.extend(heights)
         if not north or not south:
             return f"{len(north)} feature pins and {len(south)} other bus pins placed", False
         edge = self.die.dy()
-        figure = (f"feature pins at {percent(min(north) / edge)} to {percent(max(north) / edge)} of the edge, "
-                  f"point_, ret_, pose_, cfg_ and mbist_ at {percent(min(south) / edge)} to "
-                  f"{percent(max(south) / edge)}, divided at {percent(PIN_DIVIDE)}")
-        return figure, min(north) >= PIN_DIVIDE * edge and max(south) <= PIN_DIVIDE * edge
+        figure = (f"feature pins at {percent(min(north) / edge)} to {percent(max(north) / edge)} of the edge "
+                  f"(from {percent(NORTH_FROM)}), point_, ret_, pose_, cfg_, mbist_ and scan_ at "
+                  f"{percent(min(south) / edge)} to {percent(max(south) / edge)} (up to {percent(SOUTH_TO)})")
+        return figure, min(north) >= NORTH_FROM * edge and max(south) <= SOUTH_TO * edge
 
     # Layers
 
@@ -243,7 +243,7 @@ class Floorplan:
         place = command_lines(FLOW / "place.tcl", "set_routing_layers")
         for line in place:
             line = evaluate_level(line, level)
-            for option, first, last in re.findall(r"-(signal|clock)\s+(M\d+)-(M\d+)", line):
+            for option, _, last in re.findall(r"-(signal|clock)\s+(M\d+)-(M\d+)", line):
                 top[option] = last
         for option in ("signal", "clock"):
             if option not in top:
@@ -296,9 +296,10 @@ class Floorplan:
             index = bus_index(port)
             flops = []
             net = port.getNet()
+            pin = port.getName()
             while True:
                 if net is None:
-                    faults.append(f"chain {index} ends at an unconnected pin")
+                    faults.append(f"chain {index} is open at {pin}")
                     break
                 sources = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
                 if sources:
@@ -318,12 +319,14 @@ class Floorplan:
                     seen.add(inst.getId())
                     flops.append(inst)
                     net = inst.findITerm("SI").getNet()
+                    pin = f"{inst.getName()}/SI"
                     continue
                 inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
                 if len(inputs) != 1:
                     faults.append(f"chain {index} passes through {inst.getName()} ({master})")
                     break
                 net = inputs[0].getNet()
+                pin = f"{inst.getName()}/{inputs[0].getMTerm().getName()}"
             chains[index] = flops
         return chains, faults, seen
 

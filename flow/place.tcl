@@ -7,7 +7,13 @@ set_layer_parasitics
 read_sdc constraints/$level.sdc
 
 set_routing_layers -signal M2-[expr {$level eq "camera_partition" ? "M6" : "M7"}] -clock M4-[expr {$level eq "camera_partition" ? "M6" : "M7"}]
-global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# At the top the timing-driven placer's buffering fails on the scan enable net (RSZ-2008), which
+# reaches every top flop, so the top is placed for wire length and repaired afterwards
+if {$level eq "camera_partition"} {
+    global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+} else {
+    global_placement -density 0.62 -routability_driven -pad_left 1 -pad_right 1
+}
 
 source flow/scan_stitch.tcl
 

@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst [lindex $location 0] [lindex $location 1]]
 }
 set chain_count [llength [get_ports scan_in*]]
+set chains_per_partition [expr {$chain_count / 4}]
 if {$chain_count == 0 || [llength $flops] == 0} {
     puts "scan_stitch: no chains to stitch"
     return
@@ -31,7 +32,15 @@ set total [llength $ordered]
 set index 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # At the top each chain first runs through its partition (DR2 of the design review), so the
+    # top segment starts at the partition's scan output
+    if {$level eq "hermit_ppu"} {
+        set camera [expr {$chain / $chains_per_partition}]
+        set partition [$block findInst u_camera$camera]
+        set previous_net [[$partition findITerm "scan_out\[[expr {$chain % $chains_per_partition}]\]"] getNet]
+    } else {
+        set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    }
     for {set k 0} {$k < $length} {incr k} {
         set inst [lindex $ordered $index 0]
         [$inst findITerm SI] connect $previous_net

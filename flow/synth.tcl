@@ -46,5 +46,10 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 setundef -zero
 opt_clean -purge
 
+# The partition is instantiated with its defaults, and the timer's reader takes no parameters
+if {$top eq "hermit_ppu"} {
+    setparam -unset LANES -unset RETURN_DEPTH t:camera_partition
+}
+
 tee -o $build/synth_stat.txt stat {*}$logic_libs -liberty $seq_lib
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,41 @@
+Runs
+====
+
+Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty and ideal clocks; hold at the fast corner. Cells count standard cells after placement, taps included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - partition_place_1
+     - 8921c42
+     - camera_partition
+     - placement
+     - -137.5
+     - -435,254
+     - -2.9
+     - not routed
+     - not routed
+     - 13,172
+     - 47,286
+   * - partition_place_2
+     - see README
+     - camera_partition
+     - placement
+     - -2.9
+     - -3.5
+     - -5.9
+     - not routed
+     - not routed
+     - 12,765
+     - 43,849
