@@ -85,3 +85,10 @@ check-placed: build/$(PARTITION)/3_place.odb
 
 # The flow part of CI: the partition through placement and its checks
 ci-flow: check-floorplan check-placed
+
+# Clock controller: shift, capture and shift entered at each counter phase, with the closed rounds
+unit-clock:
+	mkdir -p build/unit
+	iverilog -g2012 -o build/unit/clock_control.vvp tests/unit/clock_control_tb.sv tests/unit/kit_cell_models.sv rtl/common/clock_gate.sv rtl/common/clock_mux.sv rtl/test/clock_control.sv
+	vvp -n build/unit/clock_control.vvp | tee build/unit/clock_control.log
+	grep -q "^PASS clock_control_tb" build/unit/clock_control.log
