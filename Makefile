@@ -44,7 +44,7 @@ place-partition: build/$(PARTITION)/3_place.odb
 # Partition views for the top: abstract and one timing model per corner
 build/$(PARTITION)/views/.done: build/$(PARTITION)/3_place.odb flow/views.tcl
 	mkdir -p build/$(PARTITION)/views
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  LEVEL=$(PARTITION) CORNER=$$corner openroad -exit -no_init -threads $(THREADS) -log build/$(PARTITION)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	touch $@

@@ -69,7 +69,7 @@ foreach port [all_inputs] {
 }
 # Timing models are written without the driver, which would otherwise be counted into every arc
 if {![info exists ::env(TIMING_MODEL)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

@@ -469,7 +469,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111
      - 1 bit
 
-Every other code selects ``BYPASS``. A march element has bit 0 valid, bit 1 address order (0 up, 1 down), bits 4:2 operation count less one, and from bit 5 up to eight operations of 2 bits each (write flag, then data polarity), first operation lowest. The elements run in order until the first invalid one. A run starts when the start bit is written to 1 with the enable bit set, and the done bit rises when the last element has finished on every memory. Memories are numbered 0 to 2 at the top (radar staging, odometry, painted staging) and 3 + 11k to 13 + 11k for camera k (feature banks 0 to 7, then pose table 0 to 2). The failing memory is the lowest-numbered one that failed.
+Every other code selects ``BYPASS``. A march element has bit 0 valid, bit 1 address order (0 up, 1 down), bits 4:2 operation count less one, and from bit 5 up to eight operations of 2 bits each, first operation lowest. In each operation the lower bit is the write flag and the upper bit the data polarity. Bits 23:21 are ignored. The elements run in order until the first invalid one. A run starts when the start bit is written to 1 with the enable bit set, and the done bit rises when the last element has finished on every memory. Memories are numbered 0 to 2 at the top (radar staging, odometry, painted staging) and 3 + 11k to 13 + 11k for camera k (feature banks 0 to 7, then pose table 0 to 2). The failing memory is the lowest-numbered one that failed.
 
 While the BIST enable bit is set the memories belong to the BIST, and the data path must be idle. Painting results during a BIST run are undefined.
 
@@ -477,3 +477,21 @@ Scan
 ----
 
 ``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[44k+j]`` through camera k and then through a segment of the top to ``scan_out[44k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change.
+
+Details
+-------
+
+These rules settle cases that the sections above leave open. The testbench and the reference model follow them.
+
+- An ``empty`` beat without ``radar_tlast`` is dropped even when it would be a frame's first beat, so it neither starts a frame nor sets T0.
+- A point whose mask is 0000 takes a sequence number and counts in ``POINTS``. Empty beats do neither.
+- The empty half of a ``paint_`` beat is all zeros. Reserved record bits are 0.
+- Register bits above a register's width read 0. ``ODO_INDEX`` ignores written bits above bit 5. A read of ``ODO_LOAD`` returns 0.
+- The acknowledge of an ``ODO_LOAD`` write comes after the holding register is loaded, so a read of ``ODO_DATA`` that follows sees the loaded entry.
+- A BIST run clears the status when it starts, and the done bit rises 32 core cycles after the last command. While the enable bit is set, writes to ``MBIST_PROGRAM`` and the background are ignored.
+- Outputs that are low during a reset fall at the first clock edge of their domain after the reset asserts, because their registers have synchronous resets.
+- A camera's ``pose_ready`` reaches the pose interpolator through two registers, so after group 127 the interpolator waits to see it low, and then high again, before it writes the next frame's table.
+- A change of ``FX``, ``FY``, ``CX`` or ``CY`` holds new points at the projection loop until the loop has drained, and then takes effect. ``GUESS`` is sampled as each point enters the loop.
+- A point dropped behind the camera or outside the image gives no record.
+- A change of ``scan_en`` takes effect 12 to 16 core cycles after it is sampled: the round in progress ends in the old mode, then come the closed round, the change at a counter wrap, and the second closed round.
+- ``scan_phase`` marks counter value 0 in test mode, closed rounds included.

@@ -65,8 +65,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep standard cells clear of the partitions and memories, with the 6 um gap between the
-# stacked partitions left empty
+# Keep standard cells clear of the partitions and memories
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -75,8 +74,6 @@ foreach inst [$block getInsts] {
     set halo [ord::microns_to_dbu 1.0]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-odb::dbBlockage_create $block 0 [ord::microns_to_dbu $partition_height] [ord::microns_to_dbu $partition_width] [ord::microns_to_dbu $north_y]
-odb::dbBlockage_create $block [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $partition_height] [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $north_y]
 
 # Ports on the spine's north and south edges, M5
 set spine_left $spine_x

@@ -31,5 +31,7 @@ report_tns -digits 3 >> $build/place_summary.rpt
 report_worst_slack -min -digits 3 >> $build/place_summary.rpt
 report_design_area >> $build/place_summary.rpt
 check_setup -verbose >> $build/place_summary.rpt
+# Cells added by repair need their supplies
+global_connect
 write_db $build/3_place.odb
 write_verilog $build/3_place.v

@@ -26,6 +26,8 @@ rtl/partition/small_fifo.sv
 rtl/test/clock_control.sv
 rtl/test/mbist_engine.sv
 rtl/test/tap_controller.sv
+rtl/top/booth_pair.sv
+rtl/top/carry_save_tree.sv
 rtl/top/feature_skid.sv
 rtl/top/field_of_view.sv
 rtl/top/motion_compensation.sv

@@ -42,3 +42,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# Partition budget: 600 ps of each core cycle outside the partition, 400 ps inside
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

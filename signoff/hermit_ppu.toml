@@ -41,7 +41,7 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "camera_partition"
 lef = "build/camera_partition/views/camera_partition.lef"
 gds = "build/camera_partition/final.gds"
-lib = { slow = "build/camera_partition/views/camera_partition_SS.lib", fast = "build/camera_partition/views/camera_partition_FF.lib" }
+lib = { slow = "build/camera_partition/views/camera_partition_SS.lib", typical = "build/camera_partition/views/camera_partition_TT.lib", fast = "build/camera_partition/views/camera_partition_FF.lib" }
 report = "build/signoff/camera_partition/report.json"
 
 [[inserted]]
@@ -49,3 +49,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
+
+# Ports that the specification leaves to the project: TAP, scan and test controls, and every
+# port in the test modes, at 400 ps outside
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
