@@ -57,10 +57,10 @@ build/$(TOP)/synth.v: $(KIT_DIR)/.done $(RTL_FILES) flow/synth.tcl flow/rtl.f
 synth-top: build/$(TOP)/synth.v
 
 build/$(TOP)/2_floorplan.odb: build/$(TOP)/synth.v build/$(PARTITION)/views/.done flow/platform.tcl flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_replace.tcl constraints/$(TOP).sdc
-	LEVEL=$(TOP) FLOW_FREE_TEST=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/floorplan.log flow/floorplan_top.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/floorplan.log flow/floorplan_top.tcl
 
 build/$(TOP)/3_place.odb: build/$(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
-	LEVEL=$(TOP) FLOW_FREE_TEST=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
 place-top: build/$(TOP)/3_place.odb
 
 # Checks of the project's own

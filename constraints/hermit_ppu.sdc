@@ -41,23 +41,32 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode pins
-# The flow leaves test_mode and scan_en free (FLOW_FREE_TEST), because a gate whose enable is
-# held at 1 passes no edge in the timer and would leave its registers untimed.
-if {![info exists ::env(FLOW_FREE_TEST)]} {
-    switch $mode {
-        func -
-        mbist {
-            set_case_analysis 0 [get_ports test_mode]
-            set_case_analysis 0 [get_ports scan_en]
-        }
-        shift {
-            set_case_analysis 1 [get_ports test_mode]
-            set_case_analysis 1 [get_ports scan_en]
-        }
-        capture {
-            set_case_analysis 1 [get_ports test_mode]
-            set_case_analysis 0 [get_ports scan_en]
-        }
+# The four modes differ only in these static inputs, so each mode is timed with them held.
+switch $mode {
+    func -
+    mbist {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# Gated core clocks in the flow
+# OpenROAD passes no edge through a clock gate whose enable is held at 1, so in func and mbist
+# the flow (FLOW_GATED_CLOCKS) names each gate's output as a clock of its own. Sign-off reads
+# the file without them and times the gates itself.
+if {[info exists ::env(FLOW_GATED_CLOCKS)] && $mode in {func mbist}} {
+    for {set k 0} {$k < 4} {incr k} {
+        create_generated_clock -name core_clk_gate$k -combinational -source [get_ports core_clk] [lindex $phase_gates $k]
+        set_clock_uncertainty -setup 30 [get_clocks core_clk_gate$k]
+        set_clock_uncertainty -hold 8 [get_clocks core_clk_gate$k]
     }
 }
 
@@ -106,10 +115,11 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max 400 [get_ports scan_phase]
 set_output_delay {*}$core -min 0 [get_ports scan_phase]
 if {$mode eq "shift"} {
+    set chains [expr {[llength [get_ports scan_in*]] / 4}]
     for {set k 0} {$k < 4} {incr k} {
-        set chain_inputs [get_ports [format "scan_in\[%d\]" [expr {24 * $k}]]]
-        for {set j 1} {$j < 24} {incr j} {
-            lappend chain_inputs [get_ports [format "scan_in\[%d\]" [expr {24 * $k + $j}]]]
+        set chain_inputs {}
+        for {set j 0} {$j < $chains} {incr j} {
+            lappend chain_inputs [get_ports [format "scan_in\[%d\]" [expr {$chains * $k + $j}]]]
         }
         set phase [at_mean_arrival shift_clk$k]
         set_input_delay {*}$phase -max 1000 $chain_inputs
@@ -143,7 +153,7 @@ if {$mode in {func mbist}} {
     # Crossings between core_clk, reg_clk and tck
     # Each goes through a two-flop synchronizer or is data held stable by a synchronized handshake,
     # so it is bounded to one core period and has no hold check.
-    foreach {from to} {reg_clk core_clk core_clk reg_clk tck core_clk core_clk tck} {
+    foreach {from to} {reg_clk core_clk* core_clk* reg_clk tck core_clk* core_clk* tck} {
         set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }

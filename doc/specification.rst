@@ -173,3 +173,10 @@ BIST command and status
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``mbist_command`` is broadcast to every memory collar, one command a cycle: bit 0 valid, bit 1 write, bits 9:2 address, bit 10 data polarity, bits 12:11 data background (0 solid, 1 checkerboard, 2 column stripe, 3 row stripe), bits 15:13 element and bit 16 clear. Bit b of the background pattern at address a is 0 for solid, (a[0] xor b[0]) for checkerboard, b[0] for column stripe and a[0] for row stripe, and the polarity inverts it. A collar ignores addresses at or beyond its memory's depth. It compares each read in the cycle after the read's data arrives and keeps the first failure until a clear. ``mbist_status`` gives bit 0 fail, bits 8:1 the address, bits 11:9 the element and bits 15:12 the lowest failing memory (0 to 10 in the order of :doc:`interface`).
+
+Sizing
+------
+
+``LANES`` is 8. The throughput needs at least 6 lanes, and 32 products must divide evenly, so 8 is the smallest setting that serves and the one nearest the partition's estimate of 24,000 cells. The first synthesis gave 38,402 cells for the partition, of which the projection loop is about 17,700, the eleven BIST collars about 3,850 and the gather about 4,000. The top synthesized to 78,408 cells. Its radar intake, which moves and tests one point every two cycles, is about 30,500 of them and the pose interpolator about 15,700. Both are far above the requirements' estimates, and no function was removed to come nearer to them.
+
+Scan uses 44 chains in each partition, so that a whole chain (about 146 partition flops and 72 top flops) stays under 250 flops and all chains stay within 5% of each other.

@@ -5,7 +5,7 @@ read_verilog $build/synth.v
 link_design hermit_ppu
 set_dont_use $dont_use_cells
 
-set scan_enable_name scan_en
+set scan_enable_name scan_enable
 # The clock controller and the synchronizers stay plain, off the chains
 set scan_exclude {u_clock_control|sync|u_tap}
 source flow/scan_replace.tcl

@@ -19,6 +19,7 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+write_db $build/3_1_placed.odb
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,13 @@
 # Flops of the clock controller and of synchronizers keep their plain masters, so they stay off the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable_net [[$block findBTerm $scan_enable_name] getNet]
+# The partition takes its scan enable from its port, the top from the clock controller's register
+set scan_enable_port [$block findBTerm $scan_enable_name]
+if {$scan_enable_port ne "NULL"} {
+    set scan_enable_net [$scan_enable_port getNet]
+} else {
+    set scan_enable_net [$block findNet $scan_enable_name]
+}
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -114,6 +114,16 @@ module hermit_ppu
     assign partition_rst_n[k] = reset_pipe[1];
   end
 
+  // Reset of the top's larger units, one register for each, so that no single net reaches every
+  // register. The feature pins, the packer and the register port keep the synchronizer's output,
+  // because their outputs must fall at the first edge of a reset.
+  localparam int UNIT_RESETS = 9;
+  (* keep *) logic [UNIT_RESETS-1:0] unit_rst_n;
+
+  always_ff @(posedge top_clk) begin
+    unit_rst_n <= {UNIT_RESETS{core_rst_sync_n}};
+  end
+
   // Radar and feature ports stay closed for eight cycles after the core reset ends
   logic [3:0] startup_count;
   logic       core_open;
@@ -167,7 +177,7 @@ module hermit_ppu
 
   for (genvar k = 0; k < CAMERAS; k++) begin : g_spine
     always_ff @(posedge top_clk) begin
-      if (!core_rst_sync_n) begin
+      if (!unit_rst_n[0]) begin
         point_ready_spine[k] <= 1'b0;
         ret_valid_spine[k] <= 1'b0;
         ret_data_spine[k*128 +: 128] <= '0;
@@ -189,7 +199,7 @@ module hermit_ppu
 
   // One stage of the BIST command broadcast, counted in the engine's pipeline
   always_ff @(posedge top_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!unit_rst_n[1]) begin
       mbist_enable_spine <= 1'b0;
       mbist_command_spine <= '0;
     end else begin
@@ -264,7 +274,7 @@ module hermit_ppu
 
   radar_intake u_intake (
     .clk             (top_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (unit_rst_n[2]),
     .radar_tvalid    (intake_tvalid),
     .radar_tready    (intake_tready),
     .radar_tdata     (radar_tdata),
@@ -289,7 +299,7 @@ module hermit_ppu
 
   point_dispatcher u_dispatcher (
     .clk           (top_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (unit_rst_n[3]),
     .stage_valid   (stage_valid),
     .stage_ready   (stage_ready),
     .stage_data    (stage_data),
@@ -311,7 +321,7 @@ module hermit_ppu
 
   odometry_history u_odometry (
     .clk           (top_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (unit_rst_n[4]),
     .reg_valid     (odo_valid),
     .reg_write     (odo_write),
     .reg_address   (odo_address),
@@ -332,7 +342,7 @@ module hermit_ppu
 
   pose_interpolator u_pose (
     .clk          (top_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (unit_rst_n[8]),
     .frame_valid  (frame_valid),
     .frame_ready  (frame_ready),
     .frame_time   (frame_time),
@@ -352,7 +362,7 @@ module hermit_ppu
   // Painted output
   painted_packer u_packer (
     .clk           (top_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (unit_rst_n[5]),
     .ret_valid     (ret_valid_spine),
     .ret_ready     (ret_ready),
     .ret_data      (ret_data_spine),
@@ -395,7 +405,7 @@ module hermit_ppu
 
   top_registers u_registers (
     .clk             (top_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (unit_rst_n[6]),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),
@@ -444,7 +454,7 @@ module hermit_ppu
 
   mbist_engine u_mbist (
     .clk              (top_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (unit_rst_n[7]),
     .bist_enable      (bist_enable),
     .bist_start       (bist_start),
     .background       (bist_background),

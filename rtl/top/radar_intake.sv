@@ -98,11 +98,20 @@ module radar_intake (
   assign odd = advance && phase;
   assign credit = !phase && (queue_count + {2'd0, slot_valid[LAST_SLOT]} <= 3'(QUEUE_DEPTH - 1));
 
+  // The motion compensation and the field-of-view test get their own copies
+  // of phase, because its operand selects are several hundred loads.
+  logic motion_phase;
+  logic view_phase;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
+      motion_phase <= 1'b0;
+      view_phase <= 1'b0;
     end else if (advance) begin
       phase <= !phase;
+      motion_phase <= !motion_phase;
+      view_phase <= !view_phase;
     end
   end
 
@@ -237,7 +246,7 @@ module radar_intake (
   motion_compensation u_motion (
     .clk         (clk),
     .advance     (advance),
-    .phase       (phase),
+    .phase       (motion_phase),
     .entry       (odo_data[183:0]),
     .fraction    (slot_fraction),
     .point       (slot_point),
@@ -249,7 +258,7 @@ module radar_intake (
   field_of_view u_view (
     .clk           (clk),
     .advance       (advance),
-    .phase         (phase),
+    .phase         (view_phase),
     .point         (compensated),
     .camera_enable (camera_enable),
     .planes        (planes),
