@@ -28,8 +28,13 @@ The eight bank memories form two blocks at the north end, near the feature pins.
 
 The grid has M1 rails, M2 followpins, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um). M6 carries the power pins that the top joins from M7. The M5 straps that cross a memory reach its M4 supply bars. Signals route on M2 to M6.
 
+.. image:: images/camera_partition_place.png
+   :width: 40%
+
 Top
 ---
+
+In the trial synthesis the top's own instances take 16,395 um2, so the spine is 76.25 um wide and the die 334.80 x 392.04 um. The plan's 56 um spine assumed a top of about 15,000 cells.
 
 The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 6.48 um apart, and the gap is kept free of cells. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
 

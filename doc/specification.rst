@@ -161,7 +161,7 @@ Every partition port is registered inside the partition, within a few microns of
 Buses between the spine and the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``feat_``, ``point_`` and ``ret_`` inside the block use a registered handshake. A beat moves in every cycle in which ``valid`` is high. The receiver raises ``ready`` only while it has room for at least 4 more beats, and the sender asserts ``valid`` only in cycles that follow, by its own register, a cycle with ``ready`` high. So a sender stops within two cycles of ``ready`` falling and nothing is lost.
+``feat_``, ``point_`` and ``ret_`` inside the block use a registered handshake. A beat moves in every cycle in which ``valid`` is high. The receiver raises ``ready`` only while it has room for at least 6 more beats, and the sender asserts ``valid`` only in cycles that follow, by its own register, a cycle with ``ready`` high. With a port register and a spine register on each side, up to 5 beats can arrive after the receiver's decision, so nothing is lost. The partition registers ``rst_n`` at its pin, so it takes no transfer in the first cycle after ``rst_n`` rises, and the spine sends none then.
 
 ``pose_`` writes are accepted in every cycle. The top writes groups 0 to 127 in order, and the write of group 127 completes the table. The top writes only while ``pose_ready`` is high, and ``pose_ready`` falls when group 127 is written.
 

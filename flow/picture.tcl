@@ -1,4 +1,4 @@
 # Picture of a placed level for the documents
 source flow/platform.tcl
 read_db $build/3_place.odb
-save_image -resolution 0.25 $::env(PICTURE)
+save_image -resolution [expr {$level eq "hermit_ppu" ? 0.5 : 0.3}] $::env(PICTURE)

@@ -18,13 +18,7 @@ if {$level eq "camera_partition"} {
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
-# The top's unit resets reach thousands of registers across the spine; gain-based buffering builds
-# them trees rather than the chains that slew repair alone leaves
-if {$level eq "hermit_ppu"} {
-    repair_design -buffer_gain 4.0
-} else {
-    repair_design
-}
+repair_design
 write_db $build/3_1_placed.odb
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement

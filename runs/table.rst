@@ -39,3 +39,14 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - not routed
      - 12,765
      - 43,849
+   * - top_place_1 (run 4)
+     - see README
+     - hermit_ppu
+     - placement
+     - -178.7
+     - -359,128
+     - +4.2
+     - not routed
+     - not routed
+     - 117,484 (partitions included)
+     - 91,242

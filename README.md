@@ -2,9 +2,9 @@
 
 Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes radar points on an AXI4-Stream port, moves each point into the vehicle frame at frame start, projects it into every camera that sees it with the pose of the exposure group it lands in, and returns the bilinear blend of eight INT8 feature channels around the landing point. It is built on ASAP7 for 1,000 MHz at SS (0.63 V, 100 C) as four identical hardened camera partitions (`camera_partition`) around a shared top (`hermit_ppu`), with 47 SRAMs.
 
-![Placed camera partition](doc/images/camera_partition_place.png)
+![Placed top: four partitions around the spine](doc/images/hermit_ppu_place.png)
 
-**The design is not signed off.** This is the trial netlist: the full RTL, the testbench, constraints for all four modes and the flow through placement at both levels. Clock trees, routing, GDS and the whole sign-off run are not done yet.
+**The design is not signed off.** This is the trial netlist: the full RTL, the testbench, constraints for all four modes and the flow through placement at both levels. The partition is placed within 3 ps of the period; the top is 179 ps short. Clock trees, routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Figures come from the runs named in the table, on commit COMMIT_PLACEHOLDER unle
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV and 30 ps uncertainty, after placement | within 50 ps of 1.0 ns before the clock tree | partition -2.9 ps in func and mbist; top TOP_WNS | `partition_place_2`, `top_place_1` |
-| hold after placement, ideal clocks | (repaired after the clock tree) | partition -5.9 ps; top TOP_HOLD | same |
+| clock, setup at SS with 5% OCV and 30 ps uncertainty, after placement | within 50 ps of 1.0 ns before the clock tree | partition -2.9 ps in func and mbist; top **-178.7 ps** in func and mbist (miss) | `partition_place_2`, `top_place_1` |
+| hold after placement, ideal clocks | (repaired after the clock tree) | partition -5.9 ps; top +4.2 ps | same |
 | paint latency, 16k-point balanced frame | at most 60,000 ns | 51,329 ns | bench run `workload` |
 | cycles a point per camera, two passes | at most 6.0 | **6.01** (miss) | bench run `two_pass` |
 | cycles a point per camera, three passes | at most 9.0 | **9.01** (miss) | bench run `three_pass` |
@@ -21,8 +21,8 @@ Figures come from the runs named in the table, on commit COMMIT_PLACEHOLDER unle
 | partition cells | 48,000 planned (24,000 estimated) | 38,402 synthesized, 43,849 placed | `make synth-partition` |
 | top cells | 30,000 planned, 45,000 allowed (15,000 estimated) | **78,408** synthesized (miss) | `make synth-top` |
 | partition utilization at floorplan | 52% | 51.9% (core 126.58 x 190.08 um) | `partition_place_2` |
-| scan chains | at most 250 flops, within 5% | 44 per partition of 145 to 146 flops, top segments TOP_SEG flops | `partition_place_2`, `top_place_1` |
-| SLVT share | at most 25% | partition 0.0%; top TOP_SLVT | same |
+| scan chains | at most 250 flops, within 5% | 44 per partition of 145 to 146 flops, then 71 to 72 top flops (217 to 218 a chain) | `partition_place_2`, `top_place_1` |
+| SLVT share | at most 25% | partition 0.0%; top 6.3% | same |
 | mutants | 26 of 30, 14 of 20 in control | top passes both; partition **23 of 30** (miss), control passes | `signoff --only mutants` |
 | hold buffers, IR drop, shift-phase separation, DRC, LVS | see the specification | not run yet | |
 
@@ -59,6 +59,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
+- The top's placed setup slack is -178.7 ps, beyond the 50 ps allowed before the clock tree. The intake's add-and-saturate stages are the worst, followed by the packer, dispatcher and pose interpolator (runs/top_place_1.rst).
 - The whole sign-off run has not been made: clock trees, routing, GDS, extraction, IR drop, DRC and LVS are the next stage of work. Gate-level simulation, equivalence, crossings and scan shift simulation on the final netlist wait for it.
 - The top is 78,408 cells against the 45,000 that the size check allows. The radar intake's field-of-view test and motion compensation (30,500 cells after halving their rate) and the pose interpolator's 34-multiply pose composition (15,700) account for most of it. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The two-pass and three-pass rates miss their goals by 0.01 cycle. Points already reach each camera 6.008 cycles apart, and the cause is not traced yet.
