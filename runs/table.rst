@@ -29,7 +29,7 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 13,172
      - 47,286
    * - partition_place_2
-     - see README
+     - 32a80c4
      - camera_partition
      - placement
      - -2.9
@@ -40,7 +40,7 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 12,765
      - 43,849
    * - top_place_1 (run 4)
-     - see README
+     - 32a80c4
      - hermit_ppu
      - placement
      - -178.7

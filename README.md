@@ -8,7 +8,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ## Targets and results
 
-Figures come from the runs named in the table, on commit COMMIT_PLACEHOLDER unless the row says otherwise.
+Figures come from the runs named in the table, on commit 32a80c4 unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
