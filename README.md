@@ -14,7 +14,7 @@ Figures come from the runs named in the table, on commit 32a80c4 unless the row 
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps uncertainty, after placement | within 50 ps of 1.0 ns before the clock tree | partition -2.9 ps in func and mbist; top **-178.7 ps** in func and mbist (miss) | `partition_place_2`, `top_place_1` |
 | hold after placement, ideal clocks | (repaired after the clock tree) | partition -5.9 ps; top +4.2 ps | same |
-| paint latency, 16k-point balanced frame | at most 60,000 ns | 51,329 ns | bench run `workload` |
+| paint latency, 16k-point balanced frame | at most 60,000 ns | 51,341 ns | bench run `workload` |
 | cycles a point per camera, two passes | at most 6.0 | **6.01** (miss) | bench run `two_pass` |
 | cycles a point per camera, three passes | at most 9.0 | **9.01** (miss) | bench run `three_pass` |
 | azimuth-sorted frame | information only | 94,137 ns | bench run `sorted` |
