@@ -117,7 +117,7 @@ module hermit_ppu
   // Reset of the top's larger units, one register for each, so that no single net reaches every
   // register. The feature pins, the packer and the register port keep the synchronizer's output,
   // because their outputs must fall at the first edge of a reset.
-  localparam int UNIT_RESETS = 9;
+  localparam int UNIT_RESETS = 8;
   (* keep *) logic [UNIT_RESETS-1:0] unit_rst_n;
 
   always_ff @(posedge top_clk) begin
@@ -342,7 +342,7 @@ module hermit_ppu
 
   pose_interpolator u_pose (
     .clk          (top_clk),
-    .rst_n        (unit_rst_n[8]),
+    .rst_n        (unit_rst_n[5]),
     .frame_valid  (frame_valid),
     .frame_ready  (frame_ready),
     .frame_time   (frame_time),
@@ -362,7 +362,7 @@ module hermit_ppu
   // Painted output
   painted_packer u_packer (
     .clk           (top_clk),
-    .rst_n         (unit_rst_n[5]),
+    .rst_n         (core_rst_sync_n),
     .ret_valid     (ret_valid_spine),
     .ret_ready     (ret_ready),
     .ret_data      (ret_data_spine),
