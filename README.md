@@ -64,7 +64,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The top's placed setup slack is -178.7 ps, beyond the 50 ps allowed before the clock tree. The intake's add-and-saturate stages are the worst, followed by the packer, dispatcher and pose interpolator (runs/top_place_1.rst).
 - The whole sign-off run has not been made: clock trees, routing, GDS, extraction, IR drop, DRC and LVS are the next stage of work. Gate-level simulation, equivalence, crossings and scan shift simulation on the final netlist wait for it.
 - The top is 78,408 cells against the 45,000 that the size check allows. The radar intake's field-of-view test and motion compensation (30,500 cells after halving their rate) and the pose interpolator's 34-multiply pose composition (15,700) account for most of it. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
-- The two-pass and three-pass rates miss their goals by 0.01 cycle. Points already reach each camera 6.008 cycles apart, and the cause is not traced yet.
+- The two-pass and three-pass rates miss their goals by 0.01 cycle. Points already reach each camera 6.008 cycles apart. A deeper point queue (12 entries) did not change the figure, and the cause is not traced yet.
 - The partition's mutants: 23 of 30 caught. Most survivors are in the BIST collars' fail capture, which no bench run exercises with a real memory fault.
 - The staging memory has one port, so at 1.5 camera hits a point the four cameras together receive at most 0.6 points a cycle, just under their combined 0.67 (doc/design_review.rst, S1).
 - The intake accepts one radar beat every two cycles, so a 16k-point frame needs at least 32 us on the radar port.
