@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A change between shift and capture leaves 1 ns that no mode times, and phase groups can see different pulse counts.
      - serious
      - ``scan_en`` is registered, acts at the counter wrap, and all gates stay closed for two rounds around each change.
-     - clock controller unit test entered at each counter phase; shift, capture, shift simulation on the netlist (not written yet)
+     - clock controller unit test (``make unit-clock``) entered at each counter phase; shift, capture, shift simulation on the netlist (not written yet)
    * - DR5
      - Points at the image border read the wrong edge or unwritten words, and a point landing below the image reads a wrapped pose group.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A camera that finishes frame n early paints frame n+1, and its records, or a second marker, reach the packer before frame n's ``paint_tlast``.
      - serious
      - After a camera's marker the packer takes nothing more from that camera until the frame's last beat is queued.
-     - bench run ``late_maps``; packer unit test with staggered frames
+     - bench run ``late_maps``
    * - R4
      - No port shows the phase of the divided scan clocks, so shift edges and the effect of ``scan_en`` move by one core cycle with the reset release.
      - serious
