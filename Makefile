@@ -92,3 +92,10 @@ unit-clock:
 	iverilog -g2012 -o build/unit/clock_control.vvp tests/unit/clock_control_tb.sv tests/unit/kit_cell_models.sv rtl/common/clock_gate.sv rtl/common/clock_mux.sv rtl/test/clock_control.sv
 	vvp -n build/unit/clock_control.vvp | tee build/unit/clock_control.log
 	grep -q "^PASS clock_control_tb" build/unit/clock_control.log
+
+# TAP: reset by trst_n with tck stopped, state machine, instructions and data registers
+unit-tap:
+	mkdir -p build/unit
+	iverilog -g2012 -o build/unit/tap_controller.vvp tests/unit/tap_controller_tb.sv rtl/test/tap_controller.sv rtl/common/sync_2ff.sv
+	vvp -n build/unit/tap_controller.vvp | tee build/unit/tap_controller.log
+	grep -q "^PASS tap_controller_tb" build/unit/tap_controller.log

@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With ``tck`` stopped, the TAP and the BIST enable and start registers keep random power-up values, and BIST can take the memories from the function.
      - serious
      - The TAP state, the instruction register and the BIST enable and start bits reset directly from ``trst_n`` in flops with an asynchronous reset, off the chains.
-     - bench run ``tap`` (``trst_n`` with ``tck`` stopped)
+     - bench run ``tap`` (``trst_n`` with ``tck`` stopped); TAP unit test (``make unit-tap``)
    * - R3
      - A camera that finishes frame n early paints frame n+1, and its records, or a second marker, reach the packer before frame n's ``paint_tlast``.
      - serious
