@@ -53,7 +53,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `make place-top` | partition views, then the same for `hermit_ppu` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 
-The project's own checks cover what the command does not measure. `flow/check_floorplan.py` holds the placed partition to the floorplan and scan targets (utilization, aspect, keep-outs, pin edges, memory orientation, routing layers, chain lengths and balance), and `tests/test_check_floorplan.py` shows it failing on a moved memory, a pin on the wrong edge, a cut chain and an M7 strap. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed. `make signoff`, the scan shift simulation on the final netlist and the IR-drop script do not exist yet.
+The project's own checks cover what the command does not measure. `flow/check_floorplan.py` holds the placed partition to the floorplan and scan targets (utilization, aspect, keep-outs, pin edges, memory orientation, routing layers, chain lengths and balance), and `tests/test_check_floorplan.py` shows it failing on a moved memory, a pin on the wrong edge, a cut chain and an M7 strap. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `make signoff`, the scan shift simulation on the final netlist and the IR-drop script do not exist yet.
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
