@@ -50,3 +50,14 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - not routed
      - 117,484 (partitions included)
      - 91,242
+   * - top_place_1 (run 5)
+     - bc41e8a
+     - hermit_ppu
+     - placement
+     - -275.8
+     - -944,904
+     - +4.2
+     - not routed
+     - not routed
+     - partitions included
+     - 90,984

@@ -57,3 +57,17 @@ and pose interpolator a look at their worst paths.
 
 The same database reads the same figures in mbist (flow/report_modes.tcl). Not run: clock trees,
 routing, shift and capture modes.
+
+Run 5, after the packer went back to the synchronized core reset (commit bc41e8a), placed the
+same way and ended worse, at -275.8 ps:
+
+::
+
+    final | 59 | 5294 | 493 | 111 | 193 | +0.1% | -268.362 | -65875.9 | -925780.6 | 7508 | u_intake.u_motion.u_rotation.sum_row[15]/D
+    wns max -275.793
+    tns max -944904.000
+    worst slack min 4.174
+
+The change touched only the packer's reset, so the 97 ps between runs 4 and 5 is the spread of
+timing repair on paths that start far short, not an effect of the change. The worst paths are
+still the intake's adder stages. Placed cells 90,984, SLVT 5,187 (5.7%).

@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Placed top: four partitions around the spine](doc/images/hermit_ppu_place.png)
 
-**The design is not signed off.** This is the trial netlist: the full RTL, the testbench, constraints for all four modes and the flow through placement at both levels. The partition is placed within 3 ps of the period; the top is 179 ps short. Clock trees, routing, GDS and the whole sign-off run are not done yet.
+**The design is not signed off.** This is the trial netlist: the full RTL, the testbench, constraints for all four modes and the flow through placement at both levels. The partition is placed within 3 ps of the period; the top is 179 to 276 ps short. Clock trees, routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures come from the runs named in the table, on commit 32a80c4 unless the row 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV and 30 ps uncertainty, after placement | within 50 ps of 1.0 ns before the clock tree | partition -2.9 ps in func and mbist; top **-178.7 ps** in func and mbist (miss) | `partition_place_2`, `top_place_1` |
+| clock, setup at SS with 5% OCV and 30 ps uncertainty, after placement | within 50 ps of 1.0 ns before the clock tree | partition -2.9 ps in func and mbist; top **-178.7 ps** in func and mbist on 32a80c4, **-275.8 ps** in func on bc41e8a (miss) | `partition_place_2`, `top_place_1` |
 | hold after placement, ideal clocks | (repaired after the clock tree) | partition -5.9 ps; top +4.2 ps | same |
 | paint latency, 16k-point balanced frame | at most 60,000 ns | 51,341 ns | bench run `workload` |
 | cycles a point per camera, two passes | at most 6.0 | **6.01** (miss) | bench run `two_pass` |
@@ -61,7 +61,7 @@ The project's own checks cover what the command does not measure. `flow/check_fl
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The top's placed setup slack is -178.7 ps, beyond the 50 ps allowed before the clock tree. The intake's add-and-saturate stages are the worst, followed by the packer, dispatcher and pose interpolator (runs/top_place_1.rst).
+- The top's placed setup slack is -178.7 to -275.8 ps over two runs, beyond the 50 ps allowed before the clock tree. The intake's add-and-saturate stages are the worst, followed by the packer, dispatcher and pose interpolator (runs/top_place_1.rst).
 - The whole sign-off run has not been made: clock trees, routing, GDS, extraction, IR drop, DRC and LVS are the next stage of work. Gate-level simulation, equivalence, crossings and scan shift simulation on the final netlist wait for it.
 - The top is 78,408 cells against the 45,000 that the size check allows. The radar intake's field-of-view test and motion compensation (30,500 cells after halving their rate) and the pose interpolator's 34-multiply pose composition (15,700) account for most of it. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The two-pass and three-pass rates miss their goals by 0.01 cycle. Points already reach each camera 6.008 cycles apart. A deeper point queue (12 entries) did not change the figure, and the cause is not traced yet.
