@@ -18,7 +18,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 PARTITION := camera_partition
 TOP := hermit_ppu
 
-.PHONY: all kit synth-partition place-partition cts-partition route-partition final-partition signoff-partition test-finish-checks synth-top place-top test lint ci-flow check-floorplan model cases clean
+.PHONY: all kit synth-partition place-partition cts-partition route-partition eco-partition final-partition signoff-partition test-finish-checks synth-top place-top cts-top final-top test lint ci-flow check-floorplan model cases clean
 
 all: place-partition place-top
 
@@ -68,7 +68,14 @@ build/$(PARTITION)/5_route.odb: build/$(PARTITION)/4_cts.odb flow/route.tcl
 	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(PARTITION)/route.log flow/route.tcl
 route-partition: build/$(PARTITION)/5_route.odb
 
-build/$(PARTITION)/final.odb: build/$(PARTITION)/5_route.odb flow/finish.tcl flow/check_supplies.tcl
+build/$(PARTITION)/5_eco.odb: build/$(PARTITION)/5_route.odb flow/extract.tcl flow/eco.tcl
+	mkdir -p build/$(PARTITION)/eco
+	LEVEL=$(PARTITION) DATABASE=5_route.odb SPEF=build/$(PARTITION)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
+	  -log build/$(PARTITION)/extract.log flow/extract.tcl
+	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(PARTITION)/eco.log flow/eco.tcl
+eco-partition: build/$(PARTITION)/5_eco.odb
+
+build/$(PARTITION)/final.odb: build/$(PARTITION)/5_eco.odb flow/finish.tcl flow/check_supplies.tcl
 	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(THREADS) -log build/$(PARTITION)/finish.log flow/finish.tcl
 
 build/$(PARTITION)/final.gds: build/$(PARTITION)/final.odb flow/stream_gds.py
@@ -126,6 +133,33 @@ build/$(TOP)/2_floorplan.odb: build/$(TOP)/synth.v build/$(PARTITION)/views/.don
 build/$(TOP)/3_place.odb: build/$(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
 place-top: build/$(TOP)/3_place.odb
+
+build/$(TOP)/4_1_tree.odb: build/$(TOP)/3_place.odb flow/cts_top.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_tree.log flow/cts_top.tcl
+
+build/$(TOP)/4_cts.odb: build/$(TOP)/4_1_tree.odb flow/cts_top_balance.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts.log flow/cts_top_balance.tcl
+cts-top: build/$(TOP)/4_cts.odb
+
+build/$(TOP)/5_route.odb: build/$(TOP)/4_cts.odb flow/route.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route.log flow/route.tcl
+
+build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl
+	mkdir -p build/$(TOP)/eco
+	LEVEL=$(TOP) DATABASE=5_route.odb SPEF=build/$(TOP)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
+	  -log build/$(TOP)/extract.log flow/extract.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
+
+build/$(TOP)/final.odb: build/$(TOP)/5_eco.odb flow/finish.tcl flow/check_supplies.tcl
+	LEVEL=$(TOP) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
+
+# The top's GDS takes each partition's layout from the partition's own GDS
+build/$(TOP)/final.gds: build/$(TOP)/final.odb build/$(PARTITION)/final.gds flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def build/$(TOP)/final.def --top $(TOP) --out $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  build/$(PARTITION)/views/$(PARTITION).lef --gds $(CELL_GDS) --abstract 'fakeram.*' \
+	  --block $(PARTITION)=build/$(PARTITION)/final.gds
+final-top: build/$(TOP)/final.odb build/$(TOP)/final.gds
 
 # Checks of the project's own
 check-floorplan: build/$(PARTITION)/3_place.odb

@@ -1,7 +1,7 @@
 # Filler cells, supplies and the final database, DEF and netlist
 source flow/platform.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells draw M1 that the router has not seen. Each threshold

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--abstract", default="", help="cells that have a LEF and no layout, as a regular expression")
+    parser.add_argument("--block", nargs="*", default=[], metavar="NAME=GDS", help="hardened blocks and their GDS")
     args = parser.parse_args()
 
     platform = os.environ["PLATFORM_DIR"]
@@ -36,8 +37,40 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
+    abstract = re.compile(args.abstract) if args.abstract else None
+    library_cells = set()
     for path in args.gds:
         layout.read(path)
+        library = db.Layout()
+        library.read(path)
+        library_cells.update(cell.name for cell in library.each_cell())
+
+    # A block's own cells (its top and generated vias) are renamed so that they cannot meet the
+    # top's, and its copies of the library cells are dropped in favour of the library's.
+    for entry in args.block:
+        name, path = entry.split("=", 1)
+        if not layout.has_cell(name):
+            sys.exit(f"stream_gds: {args.def_file} places no block {name}")
+        block = db.Layout()
+        block.read(path)
+        if not block.has_cell(name):
+            sys.exit(f"stream_gds: {path} has no cell {name}")
+        block_top = block.cell(name)
+        shared = set()
+        for cell in block.each_cell():
+            if cell.name in library_cells or (abstract and abstract.fullmatch(cell.name)):
+                shared.add(cell.name)
+            elif cell.cell_index() != block_top.cell_index():
+                cell.name = f"{name}__{cell.name}"
+        target = layout.cell(name)
+        mapping = db.CellMapping()
+        mapping.for_single_cell(layout, target.cell_index(), block, block_top.cell_index())
+        for cell in block.each_cell():
+            if cell.name in shared and layout.has_cell(cell.name):
+                mapping.map(cell.cell_index(), layout.cell(cell.name).cell_index())
+        mapping.create_missing_mapping(layout, block, [block_top.cell_index()])
+        target.copy_tree_shapes(block_top, mapping)
+        print(f"stream_gds: {name} filled from {path}")
 
     # Copy the design's tree alone, which leaves out the libraries' unused cells
     final = db.Layout()
@@ -45,7 +78,6 @@ def main():
     final.create_cell(args.top).copy_tree(layout.cell(args.top))
 
     errors = 0
-    abstract = re.compile(args.abstract) if args.abstract else None
     for cell in final.each_cell():
         if cell.name == args.top:
             continue

@@ -1,0 +1,117 @@
+# ECO on the routed database: hold and setup read from extracted parasitics, repaired, and only
+# the touched nets routed again
+source flow/platform.tcl
+
+read_db $build/5_route.odb
+set_dont_use $dont_use_cells
+set_layer_parasitics
+set block [ord::get_db_block]
+set top_layer [expr {$level eq "camera_partition" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set eco_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
+
+# Parasitics of the routed wires from flow/extract.tcl, the same extraction for both corners
+foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $build/eco/routed.spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+# Mode pins free, as in the clock tree and routing stages, so that hold repair sees the shift paths
+proc free_mode_pins {} {
+    if {$::level eq "camera_partition"} {
+        unset_case_analysis [get_ports -quiet {test_mode scan_en mbist_enable}]
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_false_path -setup -from [get_ports -quiet scan_en]
+}
+free_mode_pins
+
+proc report_slack {file} {
+    report_wns -digits 3 > $file
+    report_tns -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
+}
+report_slack $build/eco_before.rpt
+
+# Cells in place stay where they are: only the new and resized cells are legalised
+set existing {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend existing $inst
+    }
+}
+set nets_before {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets_before [$net getName] [lsort $pins]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+if {$level eq "hermit_ppu"} {
+    set ::env(SIGNOFF_MODE) capture
+    read_sdc constraints/$level.sdc
+    set_propagated_clock [all_clocks]
+    free_mode_pins
+    repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
+    unset ::env(SIGNOFF_MODE)
+}
+
+foreach inst $existing {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $existing {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Nets whose pins changed lose their wires, so the router draws them again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets changed"
+global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+
+detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1
+check_antennas -report_file $build/eco/antenna.rpt
+global_connect
+
+report_design_area
+write_db $build/5_eco.odb
+
+# Slack again on the new wires, extracted after the database is written
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+free_mode_pins
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/eco.spef
+foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $build/eco/eco.spef
+}
+report_slack $build/eco_after.rpt
