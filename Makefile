@@ -137,8 +137,11 @@ place-top: build/$(TOP)/3_place.odb
 build/$(TOP)/4_1_tree.odb: build/$(TOP)/3_place.odb flow/cts_top.tcl
 	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_tree.log flow/cts_top.tcl
 
-build/$(TOP)/4_cts.odb: build/$(TOP)/4_1_tree.odb flow/cts_top_balance.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts.log flow/cts_top_balance.tcl
+build/$(TOP)/4_2_balanced.odb: build/$(TOP)/4_1_tree.odb build/$(PARTITION)/views/.done flow/cts_top_balance.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_balance.log flow/cts_top_balance.tcl
+
+build/$(TOP)/4_cts.odb: build/$(TOP)/4_2_balanced.odb flow/cts_top_repair.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts.log flow/cts_top_repair.tcl
 cts-top: build/$(TOP)/4_cts.odb
 
 build/$(TOP)/5_route.odb: build/$(TOP)/4_cts.odb flow/route.tcl
@@ -201,8 +204,8 @@ unit-tap:
 # Physical checks of the project's own, each on a database given by path
 PARTITION_DB ?= build/$(PARTITION)/final.odb
 TOP_DB ?= build/$(TOP)/final.odb
-PAINT_ACTIVITY ?=
-SHIFT_ACTIVITY ?=
+PAINT_ACTIVITY ?= build/activity/painting.saif
+SHIFT_ACTIVITY ?= build/activity/shift.saif
 ACTIVITY_SCOPE ?= hermit_ppu_tb/dut
 PARTITION_SCOPE ?= $(ACTIVITY_SCOPE)/u_camera0
 CHECK_DIR := build/checks
@@ -299,3 +302,27 @@ signoff:
 	$(MAKE) --no-print-directory netlist-sim || status=1; \
 	$(MAKE) --no-print-directory check-physical || status=1; \
 	exit $$status
+
+# Workload activity for the IR checks, from the gate-level netlists. Each file names the design
+# hermit_ppu_tb/dut, so it serves the top and, under u_camera0, the partition.
+ACTIVITY_NETLIST ?= build/$(TOP)/final.v
+ACTIVITY_PARTITION_NETLIST ?= build/$(PARTITION)/final.v
+ACTIVITY_INPUTS := $(KIT_DIR)/.done $(ACTIVITY_NETLIST) $(ACTIVITY_PARTITION_NETLIST) tests/netlist/activity.py \
+	tests/netlist/netlist.py tests/netlist/cell_models.sv $(wildcard macros/*.sv)
+.PHONY: activity activity-painting activity-shift
+
+build/activity/painting.saif: $(ACTIVITY_INPUTS) tests/netlist/painting_activity.py tests/netlist/painting_window.sv \
+		$(wildcard tb/*.sv) $(wildcard tests/cases/workload/*)
+	python3 tests/netlist/painting_activity.py --netlist $(ACTIVITY_NETLIST) \
+	  --partition-netlist $(ACTIVITY_PARTITION_NETLIST) --out $@
+
+build/activity/shift.saif: $(ACTIVITY_INPUTS) tests/netlist/scan_sim.py tests/netlist/shift_window.sv \
+		tests/netlist/hermit_ppu_scan_tb.sv
+	python3 tests/netlist/scan_sim.py --level $(TOP) --netlist $(ACTIVITY_NETLIST) \
+	  --partition-netlist $(ACTIVITY_PARTITION_NETLIST) --out build/activity/shift --activity $@
+
+activity-painting: build/activity/painting.saif
+activity-shift: build/activity/shift.saif
+activity: activity-painting activity-shift
+
+check-ir-partition check-ir-top: $(PAINT_ACTIVITY) $(SHIFT_ACTIVITY)

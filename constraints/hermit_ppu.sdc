@@ -94,6 +94,11 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
+# With the gates named as clocks of their own, core_clk reaches only the clock controller, so the
+# flow takes the spine's mean arrival from gate 0, as sign-off does from core_clk.
+if {[info exists ::env(FLOW_GATED_CLOCKS)] && $mode in {func mbist}} {
+    set core [at_mean_arrival core_clk_gate0]
+}
 
 # Radar intake, 450 ps outside
 set_input_delay {*}$core -max 450 [get_ports {radar_tvalid radar_tdata* radar_tlast}]

@@ -18,15 +18,8 @@ foreach corner [dict keys $corner_tags] {
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-# Mode pins free, as in the clock tree and routing stages, so that hold repair sees the shift paths
-proc free_mode_pins {} {
-    if {$::level eq "camera_partition"} {
-        unset_case_analysis [get_ports -quiet {test_mode scan_en mbist_enable}]
-    } else {
-        unset_case_analysis [get_ports scan_en]
-    }
-    set_false_path -setup -from [get_ports -quiet scan_en]
-}
+# Mode pins free, as in the clock tree and routing stages
+source flow/modes.tcl
 free_mode_pins
 
 proc report_slack {file} {
@@ -56,14 +49,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-if {$level eq "hermit_ppu"} {
-    set ::env(SIGNOFF_MODE) capture
-    read_sdc constraints/$level.sdc
-    set_propagated_clock [all_clocks]
-    free_mode_pins
-    repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
-    unset ::env(SIGNOFF_MODE)
-}
+repair_hold_test_mode $eco_margin -placement
 
 foreach inst $existing {
     $inst setPlacementStatus LOCKED

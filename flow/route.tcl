@@ -10,16 +10,8 @@ set_propagated_clock [all_clocks]
 set top_layer [expr {$level eq "camera_partition" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Mode pins free for hold repair, as in the clock tree stage. At the top test_mode drives the
-# clock muxes, so it stays held and only the scan enable is free.
-proc free_mode_pins {} {
-    if {$::level eq "camera_partition"} {
-        unset_case_analysis [get_ports -quiet {test_mode scan_en mbist_enable}]
-    } else {
-        unset_case_analysis [get_ports scan_en]
-    }
-    set_false_path -setup -from [get_ports -quiet scan_en]
-}
+# Mode pins free for hold repair, as in the clock tree stage
+source flow/modes.tcl
 free_mode_pins
 
 # Layer adjustments
@@ -42,19 +34,7 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 25
 
-# At the top, hold again in capture, where the clock muxes pass phase 0
-if {$level eq "hermit_ppu"} {
-    set ::env(SIGNOFF_MODE) capture
-    read_sdc constraints/$level.sdc
-    set_propagated_clock [all_clocks]
-    free_mode_pins
-    estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin 12 -max_buffer_percent 10
-    unset ::env(SIGNOFF_MODE)
-    read_sdc constraints/$level.sdc
-    set_propagated_clock [all_clocks]
-    free_mode_pins
-}
+repair_hold_test_mode 12 -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt

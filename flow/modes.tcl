@@ -1,0 +1,46 @@
+# Mode pins in the flow's own sessions
+#
+# Sign-off holds the mode pins in each mode by case analysis. The flow frees the scan enable (at
+# the top also the clock controller's scan enable register) so that hold repair sees the shift
+# paths into SI, and cuts their setup, which the controller gives eight core cycles and sign-off
+# times in shift mode. In the partition test_mode and mbist_enable are free too; at the top
+# test_mode drives the clock muxes and stays held.
+proc free_mode_pins {} {
+    if {$::level eq "camera_partition"} {
+        unset_case_analysis [get_ports -quiet {test_mode scan_en mbist_enable}]
+        set_false_path -setup -from [get_ports -quiet scan_en]
+    } else {
+        set register [get_pins {scan_enable$_DFF_P_/QN}]
+        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis $register
+        set_false_path -setup -from [get_ports scan_en]
+        set_false_path -setup -through $register
+    }
+}
+
+# Hold repair at the top with the test clock muxes passing phase 0, so that paths into and out
+# of the reg_clk and tck branches are repaired too. The muxes' select pins are held here rather
+# than test_mode, because test_mode also holds the phase gates' test enables at 1, and OpenSTA
+# passes no edge through a gate held open that way. The test modes' port budgets can't be read
+# again in a session that has read func's, so port paths are left out of this pass.
+proc repair_hold_test_mode {margin parasitics} {
+    if {$::level ne "hermit_ppu"} {
+        return
+    }
+    set selects {}
+    set selects_n {}
+    foreach mux {u_reg_clock_mux u_tck_mux} {
+        lappend selects [get_pins u_clock_control.$mux.u_mux/B2]
+        lappend selects_n [get_pins u_clock_control.$mux.u_mux/A2]
+    }
+    set_case_analysis 1 $selects
+    set_case_analysis 0 $selects_n
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
+    estimate_parasitics $parasitics
+    report_worst_slack -min -digits 3
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+    unset_path_exceptions -hold -from [all_inputs]
+    unset_path_exceptions -hold -to [all_outputs]
+    unset_case_analysis [concat $selects $selects_n]
+}
