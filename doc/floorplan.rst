@@ -4,7 +4,7 @@ Floorplan and clocking
 Partition
 ---------
 
-The partition's outline follows from its synthesized area. The floorplan script sums the area of every instance after scan replacement (standard cells and the eleven memories), divides it by the 52% utilization of the specification and makes the core 1.5 times as tall as it is wide, with the long edge toward the spine. The core is rounded to four sites in x and two rows in y, and the die adds a margin of five rows on every side. In the trial synthesis this gave:
+The partition's outline follows from its synthesized area. The floorplan script sums the area of every instance after scan replacement (standard cells and the eleven memories), divides it by the 52% utilization of the specification and makes the core 1.5 times as tall as it is wide, with the long edge toward the spine. The core is rounded to four sites in x and two rows in y, and the die adds a margin of five rows on every side. At RTL freeze (commit 6db36e1 netlist) this gives:
 
 .. list-table::
    :header-rows: 1
@@ -12,15 +12,13 @@ The partition's outline follows from its synthesized area. The floorplan script 
    * - item
      - value
    * - instances after scan replacement
-     - 12,528 um2 (37,803 cells, 6,447 scan flops)
-   * - memories
-     - 8 x 702.2 + 3 x 361.2 = 6,701 um2
+     - 12,354 um2 (37,116 instances, 6,247 scan flops, eleven memories)
    * - core
-     - 126.79 x 190.62 um (24,169 um2, 51.8% utilized)
+     - 125.93 x 189.00 um (23,800 um2, 51.9% utilized, aspect 1.50)
    * - die
-     - 129.49 x 193.32 um
+     - 128.63 x 191.70 um
 
-The plan's estimate was a core of about 114 x 170 um for 24,000 cells. The synthesized partition has 37,803 cells, so the outline grew to match. The outline is fixed at RTL freeze.
+The plan's estimate was a core of about 114 x 170 um for 24,000 cells. The synthesized partition has 37,105 cells, so the outline grew to match. This outline is fixed from RTL freeze on.
 
 All signal pins are on the east edge, which faces the spine. Pins of ``point_``, ``ret_``, ``pose_``, ``cfg_``, ``mbist_`` and scan take the southern 55% of the edge, ``clk`` and ``rst_n`` sit at 60 to 70%, and ``feat_`` takes the northern quarter. Pins are on M4, the horizontal layer nearest the cells.
 
@@ -34,9 +32,9 @@ The grid has M1 rails, M2 followpins, M5 straps (0.12 um every 5.4 um) and M6 st
 Top
 ---
 
-On commit cd62a41 the top's own instances take 16,694 um2, so the spine is 77.11 um wide and the die 335.66 x 393.93 um. The plan's 56 um spine assumed a top of about 15,000 cells.
+At RTL freeze (commit 6db36e1) the top's own instances take 18,306 um2, so the spine is 85.32 um wide and the die 342.58 x 390.69 um: two partitions and the spine wide, and two partitions high with the north pair starting at 198.72 um. This outline is fixed from RTL freeze on. The plan's 56 um spine assumed a top of about 15,000 cells.
 
-The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 8.10 um apart, because place_macro moves a block by up to 0.144 um to align its pins with the tracks, so the north partitions start on a 2.16 um grid where rows and tracks agree. The gap has rows over the spine only, so it stays free of cells. The rows on the die's north and south edges are removed, because the die edge would cut their outer rail in half and leave it with no via to the straps. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
+The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 6.98 um apart, because place_macro moves a block by up to 0.144 um to align its pins with the tracks, so the north partitions start on a 2.16 um grid where rows and tracks agree. The gap has rows over the spine only, so it stays free of cells. The rows on the die's north and south edges are removed, because the die edge would cut their outer rail in half and leave it with no via to the straps. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
 
 Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
 
@@ -59,3 +57,30 @@ The partition's tree starts at the ``clk`` pin with a BUFx12 root and trunk and 
 Every switching port gets a buffer before the tree, because the electrical checks want one at each port. Hold is repaired at SS and FF together with 15 ps beyond the 8 ps uncertainty, since timing inside the top reads a few picoseconds worse than the block alone. The flow's own sessions leave ``test_mode`` and ``scan_en`` free, so that hold repair sees the shift paths into the scan inputs, and cut setup from ``scan_en``, which sign-off holds constant in every mode and the clock controller gives eight core cycles.
 
 Signals route on M2 to M6 with global-route capacity reductions of 0.50 on M2, 0.35 on M3, 0.15 on M4 and 0.10 on M5 and M6. A flat 0.25 left M5 and M6 almost empty and M2 and M3 crowded. The memories have no layout in the kit, so the GDS keeps them as empty cells, as sign-off reads a kit memory from its abstract.
+
+Top clock tree
+--------------
+
+``core_clk`` enters on the spine's north edge and drives a small tree to the clock controller's twelve flops and the four phase gates. Below gate 0 the spine's tree reaches about 16,100 registers through a BUFx12 root and clusters of at most 20 sinks within 40 um, seven to eight levels deep. On the placed top its mean arrival is 303.6 ps at SS (placement estimates, ``top_cts_1``).
+
+The tree builder would make the partitions, the three memories and the test clock muxes' phase-0 inputs leaves of the spine's tree, and would balance gates 1 to 3 against gate 0. Those pins are therefore disconnected before the tree is built (``flow/cts_top.tcl``) and hung back afterwards (``flow/cts_top_balance.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - fed from
+     - target arrival at SS
+   * - each partition's ``clk``, and the partition's two reset pipe flops
+     - its own gate, through repeaters every 80 um and delay buffers beside the pin
+     - the spine's mean less the partition's insertion delay, 131.8 ps (the middle of the clock tree path in its slow view, 120.0 to 143.7 ps)
+   * - ``reg_clk`` and ``tck`` muxes' phase-0 inputs
+     - gate 0, in the same way
+     - the spine's mean less the branch's own delay from the mux input (125.2 ps and 170.3 ps)
+   * - the memories
+     - a buffer of their own on the net of the nearest spine leaf
+     - as the spine's registers
+
+Delay buffers are added one at a time until the arrival is within 6 ps of the target, so a chain can end up to one buffer late: the partitions' pins arrive at 171.1 to 183.6 ps against 171.8 ps. In shift mode, phase group 0 (spine registers, ``u_camera0`` and the two muxed branches) then spans 61 ps of late arrival at SS, and groups 1 to 3 span under 10 ps each, against the 100 ps that the specification allows.
+
+With the gates named as clocks of their own (``FLOW_GATED_CLOCKS``), ``core_clk`` reaches only the clock controller, so the flow takes the port budgets from the mean arrival of gate 0, which is what sign-off measures from ``core_clk``. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session, and it holds the mux selects rather than ``test_mode``, because ``test_mode`` also holds the gates' test enables at 1 and OpenSTA passes no edge through a gate held open that way.

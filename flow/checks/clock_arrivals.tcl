@@ -24,7 +24,8 @@ foreach pin [all_registers -clock_pins] {
     if {$clocks eq ""} {
         set clocks none
     }
-    puts "REGISTER [get_full_name $pin] [join $clocks ,] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts "REGISTER [get_full_name $pin] [join $clocks ,] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $cell"
 }
 foreach inst [get_cells -quiet -filter "ref_name == camera_partition"] {
     set pin [get_pins [get_full_name $inst]/clk]

@@ -41,7 +41,8 @@ class Table:
                     self.periods[fields[1]] = float(fields[2])
                 else:
                     name, clocks, early, late = fields[1:5]
-                    entry = (name, clocks.split(","), float(early), float(late))
+                    cell = fields[5] if len(fields) > 5 else None
+                    entry = (name, clocks.split(","), float(early), float(late), cell)
                     (self.registers if fields[0] == "REGISTER" else self.blocks).append(entry)
             except (IndexError, ValueError):
                 raise ValueError(f"{source} line {number} is not understood: {line.strip()}")
@@ -84,10 +85,18 @@ def phase_of(clock):
     return int(match.group(1) or 0)
 
 
+# Only scan flops shift. The TAP's falling-edge and reset flops, the reset synchronizers and the
+# partitions' reset pipes are clocked by a phase too, but hold no scan data.
+def shifts(cell):
+    return cell is None or cell.startswith("SDF")
+
+
 def group_registers(table):
     groups = {}
     faults = []
-    for name, clocks, early, late in table.registers:
+    for name, clocks, early, late, cell in table.registers:
+        if not shifts(cell):
+            continue
         phases = {phase_of(clock) for clock in clocks} - {None}
         if len(phases) > 1:
             faults.append(f"{name} is clocked by {', '.join(clocks)}")
@@ -104,7 +113,7 @@ def partition_range(table):
     if list(groups) != [0]:
         raise ValueError(f"{table.source}: the partition's registers are not all on shift_clk")
     window = groups[0]
-    early = min(early for _, clocks, early, _ in table.registers if "shift_clk" in clocks)
+    early = min(early for _, clocks, early, _, cell in table.registers if "shift_clk" in clocks and shifts(cell))
     return early, window.first_late, window.late, window.count
 
 
@@ -133,7 +142,7 @@ def judge(top, partition):
         return [("shift skew", figure, window.skew() <= MAX_SKEW)]
 
     groups, faults = group_registers(top)
-    for name, clocks, block_early, block_late in top.blocks:
+    for name, clocks, block_early, block_late, _ in top.blocks:
         match = BLOCK_NAME.match(name)
         phases = {phase_of(clock) for clock in clocks} - {None}
         if not match or len(phases) != 1:
@@ -144,7 +153,9 @@ def judge(top, partition):
             faults.append(f"{name} is on shift_clk{phase}")
         groups.setdefault(phase, Window()).add_range(block_early + early, block_late + late_low,
                                                      block_late + late_high, count)
+    # Generated clocks' periods come out of the timer in single precision (3999.999512)
     periods = {top.periods.get(f"shift_clk{phase}") for phase in groups}
+    periods = {None if period is None else round(period, 1) for period in periods}
     if len(groups) < 2 or None in periods or len(periods) != 1:
         faults.append(f"phase groups {sorted(groups)} with periods {sorted(map(str, periods))}")
 
