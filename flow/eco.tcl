@@ -82,11 +82,12 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets changed"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-
-detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1
-check_antennas -report_file $build/eco/antenna.rpt
-global_connect
+if {$touched > 0} {
+    global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+    detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1
+    check_antennas -report_file $build/eco/antenna.rpt
+    global_connect
+}
 
 report_design_area
 write_db $build/5_eco.odb

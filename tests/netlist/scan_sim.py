@@ -8,6 +8,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import activity  # noqa: E402
 import netlist  # noqa: E402
 from netlist import CheckError  # noqa: E402
 
@@ -25,6 +26,8 @@ def arguments():
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="",
                         help="default: Icarus for the partition, Verilator for the top")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--activity", default="", metavar="SAIF",
+                        help="top only: unload with random data and write the activity of the unload rounds")
     return parser.parse_args()
 
 
@@ -54,8 +57,9 @@ def check_ends(chains, level):
                                  f"not u_camera{camera} chain {inner}")
 
 
-def stimulus(chains, level, generator):
-    """Walking one, then a random load and its unload, one bit a chain for each shift."""
+def stimulus(chains, level, generator, random_unload=False):
+    """Walking one, then a random load and its unload, one bit a chain for each shift. A random unload
+    keeps every flop toggling at random for the activity window."""
     longest = max(len(chain) for chain in chains)
     count = len(chains)
     rows = []
@@ -77,7 +81,10 @@ def stimulus(chains, level, generator):
         for position, bit in enumerate(bits):
             load[longest - len(chain) + position][number] = bit
     rows += load
-    rows += [[0] * count for _ in range(longest + 2)]
+    if random_unload:
+        rows += [[generator.getrandbits(1) for _ in range(count)] for _ in range(longest + 2)]
+    else:
+        rows += [[0] * count for _ in range(longest + 2)]
     return rows, injected, wanted
 
 
@@ -97,8 +104,10 @@ def run(options):
         print(f"{level}: every chain runs through its partition before its top segment")
 
     # Program: the top first enters shift mode through the clock controller
+    if options.activity and level != "hermit_ppu":
+        raise CheckError("the shift activity comes from the top, whose run covers the partitions too")
     generator = random.Random(options.seed)
-    shifts, injected, wanted = stimulus(chains, level, generator)
+    shifts, injected, wanted = stimulus(chains, level, generator, random_unload=bool(options.activity))
     count = len(chains)
     probes = None
     if level == "hermit_ppu":
@@ -112,10 +121,22 @@ def run(options):
     netlist.write_program(out / "scan_program.hex", rows, count)
 
     simulator = options.simulator or netlist.default_simulator(level)
-    build = netlist.build_simulation(design, f"{level}_scan_tb.sv", out, simulator, probes)
-    print(f"{level}: {simulator} build {build[2]:.0f} s" + (" (reused)" if build[2] == 0 else ""))
     plusargs = [f"+program={out / 'scan_program.hex'}", f"+rounds={len(rows)}"]
-    text, seconds = netlist.simulate(build, plusargs, out / "scan_sim.log")
+    if options.activity:
+        # The window opens once the load is in, so every flop holds random data throughout
+        longest = max(len(chain) for chain in chains)
+        window_start = 3 * longest
+        folder = out / "activity"
+        raw = folder / "raw.saif"
+        executable, seconds = activity_build(design, folder, probes)
+        print(f"{level}: verilator build with activity {seconds:.0f} s" + (" (reused)" if seconds == 0 else ""))
+        raw.unlink(missing_ok=True)
+        plusargs += [f"+activity_file={raw}", f"+activity_shifts={window_start}"]
+        text, seconds = activity.simulate(executable, plusargs, out / "scan_sim.log")
+    else:
+        build = netlist.build_simulation(design, f"{level}_scan_tb.sv", out, simulator, probes)
+        print(f"{level}: {simulator} build {build[2]:.0f} s" + (" (reused)" if build[2] == 0 else ""))
+        text, seconds = netlist.simulate(build, plusargs, out / "scan_sim.log")
     print(f"{level}: {len(rows)} rounds simulated in {seconds:.0f} s")
     rounds = netlist.read_rounds(text, count)
     if len(rounds) != len(rows):
@@ -183,6 +204,24 @@ def run(options):
             arrived += 1
         print(f"{level}: {arrived} spine crossings loaded with opposite values on the partition's last and the top's "
               f"first flop, all arrived at scan_out")
+
+    if options.activity:
+        window = activity.window(text)
+        rounds = len(shifts) - window_start
+        length, nets, instances = activity.cut(raw, options.activity, "hermit_ppu_scan_tb", window["start"][0])
+        if length != rounds * 4 * activity.CORE_PERIOD_PS:
+            raise CheckError(f"the activity window holds {length} ps, not the {rounds} rounds after the load")
+        raw.unlink()
+        print(f"{level}: activity of the last {rounds} shift rounds, random data in and out, written to "
+              f"{options.activity}: {nets} nets of {instances} instances, scope {'/'.join(activity.DESIGN_SCOPE)}")
+
+
+def activity_build(design, folder, probes):
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist.write_probes(folder / "probes.svh", *probes)
+    bench = [netlist.HERE / "hermit_ppu_scan_tb.sv", netlist.HERE / "shift_window.sv"]
+    return activity.build(folder, "hermit_ppu_scan_tb", design.sources(folder), bench, [f"ROUNDS={netlist.ROUNDS}"],
+                          includes=[folder / "probes.svh"])
 
 
 if __name__ == "__main__":

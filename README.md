@@ -4,29 +4,29 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Placed top: four partitions around the spine](doc/images/hermit_ppu_place.png)
 
-**The design is not signed off.** The partition is routed to GDS and has been through the whole sign-off run, which it fails on one check: a hold miss of 4.6 ps on one port path. The top is placed with setup met, but it has no clock tree, routing or GDS yet, so its sign-off run has not been made.
+**The design is not signed off.** The partition is signed off: its whole sign-off run on the routed layout after the ECO stage ends in SIGNOFF PASS (`partition_eco_1`). The top has its clock trees and is globally routed with setup and hold met on estimates, but its detailed routing had not converged (11 violations left) when the last session ended, so it has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
-Each figure names its run (runs/) and commit. Partition layout figures come from `partition_route_2` on 6db36e1 (with `partition_route_1` on 3e5f4ca where the row says so), top placement figures from `top_place_6` on 6db36e1, netlist simulations of the top from `top_place_5` on 0b18056, bench figures from commit 0b18056.
+Each figure names its run (runs/) and commit. Partition layout figures come from `partition_eco_1` (netlist of 6db36e1, scripts of 9f043f6; `partition_route_1` on 3e5f4ca where the row says so), top figures from `top_cts_1` and `top_route_1` (netlist of 6db36e1, scripts of 0f3650f and 13f9ae6) and `top_place_6`, netlist simulations of the top from `top_place_5` on 0b18056, bench figures from commit 0b18056.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition routed: setup met in every mode; top placed +78.1 ps in func and mbist | `partition_route_2`, `top_place_6` |
-| hold at SS and FF with 8 ps uncertainty | met in every mode | partition routed: **-4.6 ps** at FF on one path, `scan_in[1]` to its first flop, in every mode (miss; +0.8 ps in `partition_route_1`); top not routed (-1.3 ps with ideal clocks, before hold repair) | same |
+| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition routed: +3.3 ps (sign-off); top met after its clock tree and after global route (flow estimates), not yet routed | `partition_eco_1`, `top_cts_1`, `top_route_1` |
+| hold at SS and FF with 8 ps uncertainty | met in every mode | partition routed: +6.2 ps at FF (sign-off; -4.6 ps before the ECO stage); top +12.0 ps at global route (flow estimates), not yet routed | same |
 | paint latency, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | bench run `workload` |
 | cycles a point per camera, two passes | at most 6.0 | 6.000 | bench run `two_pass`, runs/bench_rate.rst |
 | cycles a point per camera, three passes | at most 9.0 | 9.000 | bench run `three_pass` |
 | azimuth-sorted frame | information only | 94,150 ns | bench run `sorted` |
-| partition cells | 48,000 planned (24,000 estimated) | 37,116 synthesized on 6db36e1; 45,763 routed with taps in `partition_route_1` | `partition_route_1`, `runs/synth_memories.rst` |
+| partition cells | 48,000 planned (24,000 estimated) | 37,105 synthesized on 6db36e1 | `partition_eco_1`, `runs/synth_memories.rst` |
 | top cells | 30,000 planned, 45,000 allowed (15,000 estimated) | **88,175** synthesized on 6db36e1 (miss) | `top_place_6` |
-| partition utilization at floorplan, aspect | 52%, about 1.5:1 | 52% by construction, core 125.93 x 189.00 um (1.501) on 6db36e1; measured 52.3% and 1.502 on 3e5f4ca | `make check-physical-partition` on `partition_route_1` |
+| partition utilization at floorplan, aspect | 52%, about 1.5:1 | 51.9% (12,354 um2 of instances over a 23,800 um2 core), core 125.93 x 189.00 um (1.501) on 6db36e1; measured 52.3% and 1.502 on 3e5f4ca | floorplan log, `make check-physical-partition` on `partition_route_1` |
 | scan chains | at most 250 flops, within 5% | 176 chains of 238 to 240 flops (0.8%), 145 to 146 in a partition, 41,962 scan flops | `make scan-sim` on `top_place_5` |
 | SLVT share | at most 25% | partition 0.11%; top 0.01% placed (5 of 98,800 cells) | same |
-| hold-buffer share of cell area | partition 8%, top 10% | partition 0.85%; top not routed | `partition_route_1` |
-| shift-clock groups | 800 ps apart, skew at most 100 ps | partition in-group skew 18.6 ps (SS); groups need the top's tree | `make check-shift-clocks` |
-| static IR drop | 3% per rail at 1.25 times the workload, 0.8% in a partition | partition 0.48% (sign-off's check); own workload script has no activity yet | `partition_route_1` |
-| DRC, antennas, LVS | clean | partition 0, 0, clean; top not routed | `partition_route_1` |
+| hold-buffer share of cell area | partition 8%, top 10% | partition 0.85% (`partition_route_1`; the ECO added 6); top not measured, 2,887 hold buffers at the clock tree and 80 at global route | `partition_route_1`, `top_cts_1`, `top_route_1` |
+| shift-clock groups | 800 ps apart, skew at most 100 ps | top clock tree on placement estimates: group 0 spans 61.2 ps of late arrival at SS, groups 1 to 3 under 8 ps, separation passes at SS and FF; not yet on the routed top | `make check-shift-clocks` on `top_cts_1` |
+| static IR drop | 3% per rail at 1.25 times the workload, 0.8% in a partition | partition 0.652% on VDD and 0.566% on VSS at 1.25 times the painting workload (own script, 100% of pins annotated, routed partition before its ECO); sign-off's check passes; top not routed | `make check-ir-partition`, `partition_eco_1` |
+| DRC, antennas, LVS | clean | partition 0, 0, clean; top: 11 router violations left when its detailed route stopped | `partition_eco_1`, `top_route_1` |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 on d92c4cf; top 27 of 30 and 17 of 20 on 0b18056 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | partition 99.9% and 98.3% on d92c4cf; top 98.5% and 97.3% on 0b18056 | `signoff --only coverage` |
 | scan shift, capture and reset simulations | pass on the final netlist | partition final netlist: shift and reset pass; top placed netlist of `top_place_5`: shift, capture from every counter phase and reset pass; the top has no final netlist yet | `make netlist-sim` |
@@ -53,17 +53,18 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants at both levels, the unit tests, partition placement, the floorplan and placed checks, the early sign-off checks, and the project's Python tests |
-| `make place-partition`, `make final-partition` | `camera_partition` through placement, and on through clock tree, routing, fill and GDS |
+| `make place-partition`, `make final-partition` | `camera_partition` through placement, and on through clock tree, routing, the ECO stage on the routed database, fill and GDS |
 | `make signoff-partition` | the partition's whole sign-off run |
-| `make place-top` | the partition's views from its routed layout, then the top through placement |
-| `make signoff` | every level to GDS, the sign-off command on each, and the project's own scripts; it fails at the top, which has no clock tree or routing stage yet |
+| `make place-top`, `make cts-top`, `make final-top` | the partition's views from its routed layout, then the top through placement, its clock trees, routing, ECO, fill and GDS (the GDS takes each partition's layout from its own GDS) |
+| `make activity` | the painting and shift workloads' switching activity from the gate-level netlists, for the IR script |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own scripts; the top's detailed routing has not yet completed on this machine |
 | `make netlist-sim` | scan shift through every chain, shift, capture and shift from each counter phase, and the four-state reset simulation, on each level's final netlist |
 | `make check-physical` | the project's physical checks: chains across the levels, hold-buffer and SLVT shares, utilization and aspect, channels and the M7 reservation, shift-clock groups, IR drop at 1.25 times the workloads, flat timing |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
 
-CI in a fresh clone of 6db36e1 passed all 12 steps in 24 minutes (and of 95bafce, before the synthesis change, in 22). CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. They ran on this machine's built databases (`make test-netlist`: 8 passed on the placed top of `top_place_5`).
+CI in a fresh clone of 6db36e1 passed all 12 steps in 24 minutes (and of 95bafce, before the synthesis change, in 22). CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. They ran on this machine's built databases (`make test-netlist`: 8 passed on the placed top of `top_place_5`). CI has not been run on the commits of the last session; `make test-physical` passed 39 tests on this machine.
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
@@ -71,10 +72,11 @@ CI in a fresh clone of 6db36e1 passed all 12 steps in 24 minutes (and of 95bafce
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The top has no clock tree, routing or GDS stage. A first trial of the partition's tree script on the top shows what that stage needs (runs/top_cts_trial.rst). Flat timing, the shift-clock groups and the top's hold-buffer share wait for it.
-- The partition's whole sign-off run (`partition_route_2`) passes every check but `slack`: hold misses by 4.6 ps at FF on the path from `scan_in[1]` to its first flop. The flow repairs hold on placement estimates and has no ECO stage on the routed database yet. An earlier run failed the RTL equivalence check because Yosys's memory passes had widened, padded and re-registered small arrays; synthesis now maps them to word registers first (runs/synth_memories.rst).
+- The top's detailed routing did not converge in its first run: 27,199 violations fell to 11 over 54 iterations in about 3.3 hours, and the run was stopped with no database written (runs/top_route_1.rst). The top's ECO, GDS, whole sign-off run, flat timing, hold-buffer share and IR check wait for a routed top. Its clock trees and global route are in place with timing met on estimates (runs/top_cts_1.rst).
+- The partition is signed off (`partition_eco_1`), with small margins: setup +3.3 ps and hold +6.2 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says.
 - The top is 88,175 synthesized cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
-- The IR-drop script has no workload activity yet: the bench does not dump one, and the scan simulation does not write the shift workload's. Sign-off's own IR check gives the partition 0.48%.
-- The staging memory has one port, so at 1.5 camera hits a point the four cameras together receive at most 0.6 points a cycle, just under their combined 0.67 (doc/design_review.rst, S1).
+- A painting bench run of the placed top netlist from random start values (Verilator seed 7, and one of seeds 4 and 5) saw `feat0_ready` high at the second edge of power-on reset. The likely cause, not yet confirmed, is that the clock controller's `scan_enable` register has no reset, so a random 1 makes the flops shift instead of reset. Seeds 1 to 3 and all-zero and all-one starts pass, and the project's four-state reset simulation passes. The activity run starts from zeros for this reason.
+- The painting activity for the top's own nets comes from a generated toggle monitor, because Verilator stops with an internal error (V3Localize) when it traces the top together with the bench; the partitions' activity comes from Verilator's own trace.
+- The staging memory has one port, so at 1.5 camera hits a point the four cameras together receive at most 0.6 points a cycle, just under their combined 0.67 (design review, finding S1).
 - The intake accepts one radar beat every two cycles, so a 16k-point frame needs at least 32 us on the radar port.
-- RTL freeze is not declared, since the top's layout is not through its first full pass.
+- RTL freeze is not declared. The outlines proposed for it are in the floorplan document, sections Partition and Top (partition core 125.93 x 189.00 um at 51.9%, top die 342.58 x 390.69 um); freeze waits for the top's first sign-off run.
