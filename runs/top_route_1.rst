@@ -27,7 +27,7 @@ Timing on global-route parasitics, func with the scan enable free::
 Detailed routing violations after each iteration::
 
     27199 4130 3173 497 316 208 142 126 128 127 114 74 62 62 36 36 26 31 30 30 28 28 19 19
-    15 28 18 16 16 13 13 13 13 13 12 12 ... 12 11   (54 iterations, about 3.3 hours)
+    15 28 18 16 16 13 13 13 13 13 12 12 ... 12 11   (53 iterations done in about 3.3 hours; the 54th had run over 20 minutes when the run was stopped at 4 hours)
 
 The first iterations took 3 to 8 minutes and the later ones several minutes each, with 23 to 27 GB in use. The
 run stopped at 11 violations, which the report does not place before the end, so their layers
