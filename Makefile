@@ -7,6 +7,7 @@ THREADS ?= 4
 export THREADS
 # The detailed router gets its own thread count
 ROUTE_THREADS ?= 8
+TOP_DRT_END_ITER ?= 30
 PYTHON_EXE ?= python3
 
 # Kit views that the GDS is streamed with
@@ -64,8 +65,11 @@ build/$(PARTITION)/4_cts.odb: build/$(PARTITION)/3_place.odb flow/cts.tcl
 	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(THREADS) -log build/$(PARTITION)/cts.log flow/cts.tcl
 cts-partition: build/$(PARTITION)/4_cts.odb
 
-build/$(PARTITION)/5_route.odb: build/$(PARTITION)/4_cts.odb flow/route.tcl
+build/$(PARTITION)/5_1_grt.odb: build/$(PARTITION)/4_cts.odb flow/route.tcl
 	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(PARTITION)/route.log flow/route.tcl
+
+build/$(PARTITION)/5_route.odb: build/$(PARTITION)/5_1_grt.odb flow/route_detail.tcl
+	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(PARTITION)/route_detail.log flow/route_detail.tcl
 route-partition: build/$(PARTITION)/5_route.odb
 
 build/$(PARTITION)/5_eco.odb: build/$(PARTITION)/5_route.odb flow/extract.tcl flow/eco.tcl
@@ -144,14 +148,19 @@ build/$(TOP)/4_cts.odb: build/$(TOP)/4_2_balanced.odb flow/cts_top_repair.tcl
 	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts.log flow/cts_top_repair.tcl
 cts-top: build/$(TOP)/4_cts.odb
 
-build/$(TOP)/5_route.odb: build/$(TOP)/4_cts.odb flow/route.tcl
+build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb flow/route.tcl
 	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route.log flow/route.tcl
+
+# The top's router converged to about a dozen violations by its 30th iteration and then spent hours
+# on them (runs/top_route_1.rst): it stops there, and the ECO stage's routing pass takes them on.
+build/$(TOP)/5_route.odb: build/$(TOP)/5_1_grt.odb flow/route_detail.tcl
+	LEVEL=$(TOP) DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route_detail.log flow/route_detail.tcl
 
 build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl
 	mkdir -p build/$(TOP)/eco
 	LEVEL=$(TOP) DATABASE=5_route.odb SPEF=build/$(TOP)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract.log flow/extract.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
 
 build/$(TOP)/final.odb: build/$(TOP)/5_eco.odb flow/finish.tcl flow/check_supplies.tcl
 	LEVEL=$(TOP) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl

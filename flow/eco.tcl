@@ -82,9 +82,43 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets changed"
-if {$touched > 0} {
+
+# Violations that the detailed route stage left (its iterations are capped at the top): the nets
+# named in them lose their wires too and are drawn again from their guides
+set left_nets [dict create]
+set left 0
+if {[file exists $build/route_drc.rpt]} {
+    set fh [open $build/route_drc.rpt]
+    while {[gets $fh line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr left
+        }
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set left_nets $name 1
+        }
+    }
+    close $fh
+}
+puts "eco: $left routing violations left by the route stage, on [dict size $left_nets] nets"
+foreach name [dict keys $left_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+    }
+}
+
+if {$touched > 0 || $left > 0} {
     global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-    detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1
+    set args [list -output_drc $build/eco/route_drc.rpt -verbose 1]
+    if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+        lappend args -droute_end_iter $::env(DRT_END_ITER)
+    }
+    detailed_route {*}$args
     check_antennas -report_file $build/eco/antenna.rpt
     global_connect
 }

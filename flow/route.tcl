@@ -1,4 +1,5 @@
-# Global route, repair on routed estimates, antennas and detailed route
+# Global route, repair on global-route estimates and antennas; writes 5_1_grt.odb with the guides.
+# Detailed routing is the next stage (flow/route_detail.tcl), so that it restarts from this database.
 source flow/platform.tcl
 
 read_db $build/4_cts.odb
@@ -55,10 +56,3 @@ report_worst_slack -min -digits 3 >> $build/route_global.rpt
 report_design_area
 write_guides $build/route.guide
 write_db $build/5_1_grt.odb
-
-# Detailed route
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
-check_antennas -report_file $build/antenna_detail.rpt
-
-global_connect
-write_db $build/5_route.odb
