@@ -298,8 +298,7 @@ test-netlist: $(KIT_DIR)/.done
 	python3 -m pytest -q -rs -p no:cacheprovider --basetemp=build/netlist_sim/pytest tests/test_netlist_checks.py
 
 # The whole sign-off: every level from synthesis to GDS, the sign-off command on each, and the
-# project's own scripts. The top has no clock tree, routing or GDS stage yet, so its part stops at
-# build/hermit_ppu/final.odb, which no rule makes, and the target fails there.
+# project's own scripts
 .PHONY: signoff signoff-top
 signoff-top: build/$(TOP)/final.odb build/$(TOP)/final.gds
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)

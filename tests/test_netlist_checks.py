@@ -100,6 +100,46 @@ def test_reset_sim_fails_on_unknown_control_flop(tmp_path):
     assert "(ret_valid)" in verdict(result)[0]
 
 
+def ready_high_in_reset(source, target):
+    """Copy of the partition in which the flop behind feat_ready takes the value that raises feat_ready
+    while rst_n is low, and its own D input once rst_n is high. After the reset it works as before."""
+    sys.path.insert(0, str(CHECKS))
+    import faults
+    import netlist as checks
+    text = source.read_text()
+    graph = checks.Graph(checks.Design("camera_partition", source), "camera_partition")
+    _, net, inversions = graph.root("feat_ready")
+    index, pin, _ = graph.drivers[net][0]
+    cell, name, _ = graph.cell(index)
+    assert checks.SCAN_FLOP.match(cell) and pin == "QN", f"feat_ready comes from pin {pin} of {cell} {name}"
+    data = faults.pin_net(text, name, "D")
+    if data.startswith("\\"):
+        data += " "
+
+    # QN takes the inverse of D outside shift, so an even number of inversions to the pin needs D low
+    if inversions % 2 == 0:
+        wires = " wire fault_data;\n"
+        gates = f" AND2x2_ASAP7_75t_R fault_gate (.A({data}), .B(rst_n), .Y(fault_data));\n"
+    else:
+        wires = " wire fault_data;\n wire fault_reset;\n"
+        gates = (" INVx1_ASAP7_75t_R fault_inverter (.A(rst_n), .Y(fault_reset));\n"
+                 f" OR2x2_ASAP7_75t_R fault_gate (.A({data}), .B(fault_reset), .Y(fault_data));\n")
+    text = faults.set_pin(text, name, "D", "fault_data")
+    text = re.sub(r"\n(\s*input\s)", lambda match: "\n" + wires + match.group(1), text, count=1)
+    head, tail = text.rsplit("endmodule", 1)
+    target.write_text(head + gates + "endmodule" + tail)
+    return target
+
+
+def test_reset_sim_fails_on_ready_high_in_reset(tmp_path):
+    # The output is known again once the reset ends, so only the check during reset sees it
+    bad = ready_high_in_reset(PARTITION, tmp_path / "ready_high_in_reset.v")
+    result = run("reset_sim.py", "--level", "camera_partition", "--netlist", bad, "--out", tmp_path / "run")
+    assert result.returncode != 0
+    assert verdict(result)[0] == ("FAIL reset_sim camera_partition netlist: handshake outputs not low during reset: "
+                                  "feat_ready 1 after clk edges 2 to 16")
+
+
 @pytest.mark.skipif(TOP is None or shutil.which("verilator") is None, reason="no top netlist or no verilator")
 def test_capture_sim_fails_on_early_scan_enable(tmp_path):
     # The fault shows only in simulation, so the intact top must pass the trace first

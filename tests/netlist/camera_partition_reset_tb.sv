@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state start of the partition: reset at its minimum length, then no unknown control output
+// Four-state start of the partition: reset at its minimum length with the handshakes held low, then no unknown control output
 module camera_partition_reset_tb;
 
   localparam int CHAINS = 44;
@@ -83,6 +83,38 @@ module camera_partition_reset_tb;
     end
   end
 
+  // Handshakes during reset
+  // The partition registers rst_n at its pin, so every handshake output must be
+  // low after each clk edge that follows one sampling rst_n low, from the
+  // second edge of the reset to the first one after its release.
+  int edge_count = 0;
+  bit reset_sampled = 1'b0;
+  bit held = 1'b0;
+  int held_first = 0;
+  int held_last = 0;
+  int held_samples = 0;
+  int held_violations = 0;
+
+  always @(posedge clk) begin
+    edge_count++;
+    held = reset_sampled;
+    reset_sampled = rst_n === 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (held) begin
+      if (held_first == 0) held_first = edge_count;
+      held_last = edge_count;
+      for (int k = 0; k < CONTROLS; k++) begin
+        held_samples++;
+        if (controls[k] !== 1'b0) begin
+          held_violations++;
+          $display("NOTLOW %s clk %0d %b", control_names[k], edge_count, controls[k]);
+        end
+      end
+    end
+  end
+
   // The BIST status has no valid: it must settle after reset and stay known
   realtime status_unknown_at = -1.0;
   always @(negedge clk) begin
@@ -111,6 +143,8 @@ module camera_partition_reset_tb;
       if (unknown_count[k] > 0) $display("UNKNOWN %s %0d samples from %0.1f ns", control_names[k], unknown_count[k], unknown_first[k]);
     end
     $display("CHECKED %0d cycles from %0.1f ns, %0d unknown outputs", CHECKED_CYCLES, $realtime - CHECKED_CYCLES, violations);
+    $display("HELD rst_n clk edges %0d to %0d", held_first, held_last);
+    $display("HELD %0d samples, %0d not low", held_samples, held_violations);
     $display("STATUS mbist_status last unknown at %0.1f ns", status_unknown_at);
     $display("DONE");
     $finish;

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state start of the top: every reset at its minimum length, then no unknown control output
+// Four-state start of the top: every reset at its minimum length with the handshakes held low, then no unknown control output
 module hermit_ppu_reset_tb;
 
   localparam int CHAINS = 176;
@@ -8,9 +8,9 @@ module hermit_ppu_reset_tb;
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic core_rst_n = 1'bx;
+  logic reg_rst_n = 1'bx;
+  logic trst_n = 1'bx;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = 'x;
@@ -104,6 +104,72 @@ module hermit_ppu_reset_tb;
     end
   end
 
+  // Handshakes during reset
+  // Each handshake output must be low after every rising edge of its clock that
+  // samples its reset low, and the core ports for 8 core_clk edges more.
+  // paint_tlast may still be unknown after the first edge, because it is low
+  // only while paint_tvalid is low, except in the first cycle of a core reset.
+  localparam int CORE_HANDSHAKES = 7;
+  localparam int CORE_HELD_AFTER = 8;
+  localparam int TLAST = 6;
+  localparam int CSR_ACK = 7;
+  int core_edge = 0;
+  int reg_edge = 0;
+  int core_after = 0;
+  bit core_held = 1'b0;
+  bit reg_held = 1'b0;
+  int core_held_first = 0;
+  int core_held_last = 0;
+  int reg_held_first = 0;
+  int reg_held_last = 0;
+  int held_samples = 0;
+  int held_violations = 0;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    if (core_rst_n === 1'b0) begin
+      core_held = 1'b1;
+      core_after = CORE_HELD_AFTER;
+    end else if (core_after > 0) begin
+      core_held = 1'b1;
+      core_after--;
+    end else begin
+      core_held = 1'b0;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge++;
+    reg_held = reg_rst_n === 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_held) begin
+      if (core_held_first == 0) core_held_first = core_edge;
+      core_held_last = core_edge;
+      for (int k = 0; k < CORE_HANDSHAKES; k++) begin
+        if (k == TLAST && core_edge == core_held_first) continue;
+        held_samples++;
+        if (controls[k] !== 1'b0) begin
+          held_violations++;
+          $display("NOTLOW %s core_clk %0d %b", control_names[k], core_edge, controls[k]);
+        end
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_held) begin
+      if (reg_held_first == 0) reg_held_first = reg_edge;
+      reg_held_last = reg_edge;
+      held_samples++;
+      if (controls[CSR_ACK] !== 1'b0) begin
+        held_violations++;
+        $display("NOTLOW %s reg_clk %0d %b", control_names[CSR_ACK], reg_edge, controls[CSR_ACK]);
+      end
+    end
+  end
+
   // Phase clocks must never be unknown once the core reset has acted
   bit clocks_watched = 1'b0;
   int unknown_clocks = 0;
@@ -123,7 +189,12 @@ module hermit_ppu_reset_tb;
   int bad_rounds = 0;
 
   initial begin
-    // Each reset for exactly its minimum length from the start, all flops and memories unknown
+    // Each reset for exactly its minimum length from the start, all flops and memories unknown. The
+    // resets fall from unknown before the first clock edge, so that the synchronizers see them assert.
+    #0.1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
     fork
       begin
         repeat (16) @(posedge core_clk);
@@ -159,6 +230,9 @@ module hermit_ppu_reset_tb;
       if (unknown_count[k] > 0) $display("UNKNOWN %s %0d samples from %0.1f ns", control_names[k], unknown_count[k], unknown_first[k]);
     end
     $display("CHECKED %0d cycles from %0.1f ns, %0d unknown outputs", CHECKED_CYCLES, $realtime - CHECKED_CYCLES, violations);
+    $display("HELD core_rst_n core_clk edges %0d to %0d", core_held_first, core_held_last);
+    $display("HELD reg_rst_n reg_clk edges %0d to %0d", reg_held_first, reg_held_last);
+    $display("HELD %0d samples, %0d not low", held_samples, held_violations);
 
     // Shift from reset with unknown chains: one pulse per group in every round
     scan_in = '0;

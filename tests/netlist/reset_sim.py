@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Four-state start of one level in Icarus: no unknown control output after each reset's minimum length."""
+"""Four-state start of one level in Icarus: handshakes low through each reset at its minimum length, and no
+unknown control output after it."""
 
 import argparse
 import re
@@ -30,6 +31,43 @@ def rtl_sources():
             raise CheckError(f"RTL file {source} does not exist")
     # The RTL instantiates a few kit cells by name (clock gate, clock mux)
     return [netlist.kit_cells(), netlist.HERE / "cell_models.sv", *netlist.macro_models(), *sources]
+
+
+def edge_ranges(edges):
+    """Edge numbers as ranges, for example 1, 3 to 5."""
+    ranges = []
+    for edge in sorted(edges):
+        if ranges and edge == ranges[-1][1] + 1:
+            ranges[-1][1] = edge
+        else:
+            ranges.append([edge, edge])
+    return ", ".join(str(first) if first == last else f"{first} to {last}" for first, last in ranges)
+
+
+def held_low(level, lines):
+    """Handshake outputs that were not low during a reset, one entry per output."""
+    windows = [re.match(r"HELD (\S+) (\S+) edges (\d+) to (\d+)", line) for line in lines]
+    windows = [window.groups() for window in windows if window]
+    summary = next((line for line in lines if re.match(r"HELD \d+ samples", line)), None)
+    if not windows or summary is None:
+        raise CheckError("the bench printed no HELD lines")
+    for reset, clock, first, last in windows:
+        if int(first) == 0:
+            raise CheckError(f"the bench checked the handshakes at no {clock} edge of {reset}")
+        print(f"{level}: handshakes checked after {clock} edges {first} to {last} of {reset}")
+    print(f"{level}: {summary[5:]} during reset")
+
+    found = {}
+    for line in lines:
+        match = re.match(r"NOTLOW (\S+) (\S+) (\d+) (\S+)", line)
+        if match:
+            name, clock, edge, value = match.groups()
+            print(f"{level}: {name} is {value} after {clock} edge {edge} of the reset")
+            entry = found.setdefault((name, clock), ([], set()))
+            entry[0].append(int(edge))
+            entry[1].add(value)
+    return [f"{name} {'/'.join(sorted(values))} after {clock} edge{'s' if len(edges) > 1 else ''} {edge_ranges(edges)}"
+            for (name, clock), (edges, values) in found.items()]
 
 
 def run(options):
@@ -83,6 +121,9 @@ def run(options):
     checked = re.search(r"CHECKED \d+ cycles from \S+ ns, (\d+) unknown outputs", text)
     if checked is None:
         raise CheckError("the bench printed no CHECKED line" + (f" ({errors[0]})" if errors else ""))
+    not_low = held_low(level, lines)
+    if not_low:
+        failures.append("handshake outputs not low during reset: " + ", ".join(not_low))
     if int(checked.group(1)) > 0 or unknown:
         names = ", ".join(name for name, *_ in violations) if violations else unknown[0]
         failures.append(f"{checked.group(1)} unknown output samples after reset ({names})")
