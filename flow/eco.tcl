@@ -32,10 +32,12 @@ report_slack $build/eco_before.rpt
 
 # Cells in place stay where they are: only the new and resized cells are legalised
 set existing {}
+set masters_before [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         lappend existing $inst
     }
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -112,13 +114,76 @@ foreach name [dict keys $left_nets] {
     }
 }
 
+# Nets of the cells beside new and resized cells lose their wires too
+# On the top, the router stopped (DRT-1231) on a scan flop's SE pin next to the new hold buffers,
+# on a net that the ECO did not touch: a neighbour's wires can leave a pin without access.
+proc clear_neighbours {radius_um} {
+    global block masters_before
+    set radius [ord::microns_to_dbu $radius_um]
+    set bin [ord::microns_to_dbu 10.0]
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set area [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+        for {set x [expr {[lindex $area 0] / $bin}]} {$x <= [lindex $area 2] / $bin} {incr x} {
+            for {set y [expr {[lindex $area 1] / $bin}]} {$y <= [lindex $area 3] / $bin} {incr y} {
+                dict lappend boxes $x,$y $area
+            }
+        }
+    }
+    set cleared 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+        if {![dict exists $boxes $key]} {
+            continue
+        }
+        set near 0
+        foreach area [dict get $boxes $key] {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    puts "eco: wires of $cleared more nets within $radius_um um of new and resized cells cleared"
+    return $cleared
+}
+
 if {$touched > 0 || $left > 0} {
+    incr touched [clear_neighbours 2.0]
     global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
     set args [list -output_drc $build/eco/route_drc.rpt -verbose 1]
     if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
         lappend args -droute_end_iter $::env(DRT_END_ITER)
     }
-    detailed_route {*}$args
+    if {[catch {detailed_route {*}$args} message]} {
+        puts "eco: detailed route stopped ($message); clearing within 6 um and routing again"
+        clear_neighbours 6.0
+        detailed_route {*}$args
+    }
     check_antennas -report_file $build/eco/antenna.rpt
     global_connect
 }
