@@ -64,12 +64,21 @@ def main():
                 cell.name = f"{name}__{cell.name}"
         target = layout.cell(name)
         mapping = db.CellMapping()
-        mapping.for_single_cell(layout, target.cell_index(), block, block_top.cell_index())
-        for cell in block.each_cell():
-            if cell.name in shared and layout.has_cell(cell.name):
-                mapping.map(cell.cell_index(), layout.cell(cell.name).cell_index())
-        mapping.create_missing_mapping(layout, block, [block_top.cell_index()])
+        created = set(mapping.from_names_full(layout, target.cell_index(), block, block_top.cell_index()))
         target.copy_tree_shapes(block_top, mapping)
+
+        # The mapping builds the instances of the cells that it creates; those of the shared cells
+        # that the top already holds are placed here
+        for inst in block_top.each_inst():
+            if not mapping.has_mapping(inst.cell_index):
+                sys.exit(f"stream_gds: {path}: {block.cell(inst.cell_index).name} has no counterpart")
+            cell_index = mapping.cell_mapping(inst.cell_index)
+            if cell_index not in created:
+                placed = inst.cell_inst.dup()
+                placed.cell_index = cell_index
+                target.insert(placed)
+        if target.child_instances() != block_top.child_instances():
+            sys.exit(f"stream_gds: {name} has {target.child_instances()} instances, {path} {block_top.child_instances()}")
         print(f"stream_gds: {name} filled from {path}")
 
     # Copy the design's tree alone, which leaves out the libraries' unused cells
