@@ -58,3 +58,13 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["radar_tdata[91]", "radar_tdata[90]", "radar_tdata[89]", "radar_tdata[88]", "radar_tdata[87]", "radar_tdata[86]", "radar_tdata[85]", "radar_tdata[84]", "radar_tdata[83]", "radar_tdata[82]", "radar_tdata[81]", "radar_tdata[80]", "radar_tdata[79]", "radar_tdata[78]", "radar_tdata[77]", "radar_tdata[76]"]
+reason = "the timestamp's bits 31:16 select nothing: the interpolation takes its odometry slot from bits 15:10 and its fraction from bits 9:0 (specification, Interpolation)"
+
+[[allow]]
+what = "constant_output"
+names = ["paint_tdata[126]"]
+reason = "bit 126 of a painted record is reserved and 0 (interface, painted record)"

@@ -416,7 +416,7 @@ def wire_shapes(wire, layer):
         while paths.getNextShape(segment):
             shape = segment.shape
             if shape.isVia():
-                if touches(shape.getTechVia() if shape.isTechVia() else shape.getVia(), layer):
+                if touches(shape.getTechVia() or shape.getVia(), layer):
                     shapes.append((shape.xMin(), shape.xMax()))
             elif shape.getTechLayer() is not None and shape.getTechLayer().getName() == layer.getName():
                 shapes.append((shape.xMin(), shape.xMax()))
