@@ -149,3 +149,14 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - not routed
      - partitions included
      - 98,165
+   * - top_route_2
+     - 0ea7a24
+     - hermit_ppu
+     - routed, ECO, sign-off run ``top_signoff_1``
+     - -0.8 in func (one output); -1,746.7 in shift
+     - see run
+     - -120.8 in func at FF; -324.0 in shift at SS
+     - 0
+     - 9 router markers, 6 deck markers
+     - 15,034
+     - 99,177
