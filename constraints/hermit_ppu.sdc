@@ -50,7 +50,7 @@ switch $mode {
         # The clock controller's scan enable register is reset to 0 and takes 0 in every cycle
         # while test_mode is 0 (its next state is forced to 0 outside test mode), so its output
         # (QN, inverted) is held here as the timer cannot follow a register.
-        set_case_analysis 1 [get_pins {scan_enable$_DFF_P_/QN}]
+        set_case_analysis 1 [get_pins {scan_enable$_DFF_P*/QN}]
     }
     shift {
         set_case_analysis 1 [get_ports test_mode]

@@ -24,6 +24,23 @@ proc free_scan_enable {} {
 }
 free_scan_enable
 
+# Phase gates at the middle of the four partitions' clock pins
+# The placer puts the gates wherever the controller's few nets pull them, once 300 um from two
+# of the partitions, whose chains then arrived 46 ps late. From the middle each is about 160 um.
+set pin_x 0
+set pin_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "camera_partition"} {
+        set box [[$inst findITerm clk] getBBox]
+        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 8}]
+        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 8}]
+    }
+}
+puts "phase gates moved to [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}] um"
+for {set k 0} {$k < 4} {incr k} {
+    [$block findInst u_clock_control.u_phase_gate$k.u_icg] setLocation $pin_x $pin_y
+}
+
 # Port buffers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

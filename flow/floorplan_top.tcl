@@ -107,15 +107,6 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Ports on the spine's north and south edges, M5
-set spine_left $spine_x
-set spine_right [expr {$spine_x + $spine_width}]
-set north_ports [get_ports {radar_* csr_* tck tms tdi tdo trst_n reg_clk reg_rst_n feat0_* feat1_* core_clk core_rst_n}]
-set south_ports [get_ports {paint_* feat2_* feat3_* scan_* test_mode}]
-set_io_pin_constraint -pin_names $north_ports -region top:$spine_left-$spine_right
-set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_left-$spine_right
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048
-
 # Routing over the partitions is M7 only; one third of the M7 tracks over the whole block stay
 # free for the NPU buses, as stripes of 2.56 um every 7.68 um
 set stripe_pitch 7.68
@@ -127,5 +118,40 @@ for {set x 1.28} {$x + $stripe_width < $die_width} {set x [expr {$x + $stripe_pi
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 2 -halo_width_y 2
 source flow/pdn_top.tcl
+
+# Ports on the spine's north and south edges, M5
+set spine_left $spine_x
+set spine_right [expr {$spine_x + $spine_width}]
+set north_ports [get_ports {radar_* csr_* tck tms tdi tdo trst_n reg_clk reg_rst_n feat0_* feat1_* core_clk core_rst_n}]
+set south_ports [get_ports {paint_* feat2_* feat3_* scan_* test_mode}]
+set_io_pin_constraint -pin_names $north_ports -region top:$spine_left-$spine_right
+set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_left-$spine_right
+
+# The first route left its last violations between these pins and the ends of the M5 straps at
+# the die edge, so no pin goes within 0.144 um (three tracks) of a strap
+set keep_out [ord::microns_to_dbu 0.144]
+set edge_band [ord::microns_to_dbu 2.0]
+set excluded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            set range "[ord::dbu_to_microns [expr {[$box xMin] - $keep_out}]]-[ord::dbu_to_microns [expr {[$box xMax] + $keep_out}]]"
+            if {[$box yMin] < $edge_band} {
+                lappend excluded -exclude bottom:$range
+            }
+            if {[$box yMax] > [ord::microns_to_dbu $die_height] - $edge_band} {
+                lappend excluded -exclude top:$range
+            }
+        }
+    }
+}
+puts "pins: [expr {[llength $excluded] / 2}] strap ends kept clear"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048 {*}$excluded
 
 write_db $build/2_floorplan.odb

@@ -10,7 +10,7 @@ proc free_mode_pins {} {
         unset_case_analysis [get_ports -quiet {test_mode scan_en mbist_enable}]
         set_false_path -setup -from [get_ports -quiet scan_en]
     } else {
-        set register [get_pins {scan_enable$_DFF_P_/QN}]
+        set register [get_pins {scan_enable$_DFF_P*/QN}]
         unset_case_analysis [get_ports scan_en]
         unset_case_analysis $register
         set_false_path -setup -from [get_ports scan_en]

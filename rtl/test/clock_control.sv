@@ -76,8 +76,17 @@ module clock_control (
     counter <= counter_next;
     change_state <= change_state_next;
     pending_enable <= pending_enable_next;
-    shift_enable <= shift_enable_next;
     scan_phase_q <= test_mode & (counter_next == 2'd0);
+  end
+
+  // The scan enable clears as the reset asserts. Cleared only at the next edge, a 1 from power-up
+  // would make every scan flop take its scan input instead of its reset value at that edge.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_enable <= 1'b0;
+    end else begin
+      shift_enable <= shift_enable_next;
+    end
   end
 
   // Gate enables
