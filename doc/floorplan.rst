@@ -36,7 +36,7 @@ On commit 6db36e1 the top's own instances take 18,306 um2, so the spine is 85.32
 
 The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 6.98 um apart, because place_macro moves a block by up to 0.144 um to align its pins with the tracks, so the north partitions start on a 2.16 um grid where rows and tracks agree. The gap has rows over the spine only, so it stays free of cells. The rows on the die's north and south edges are removed, because the die edge would cut their outer rail in half and leave it with no via to the straps. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
 
-Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
+Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. About 550 ports share each 85 um edge on M5. No port sits within 0.144 um (three tracks) of an M5 power strap, because the router could not reach ports beside the straps' ends without spacing violations. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
 
 One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins.
 
@@ -61,7 +61,7 @@ Signals route on M2 to M6 with global-route capacity reductions of 0.50 on M2, 0
 Top clock tree
 --------------
 
-``core_clk`` enters on the spine's north edge and drives a small tree to the clock controller's twelve flops and the four phase gates. Below gate 0 the spine's tree reaches about 16,100 registers through a BUFx12 root and clusters of at most 20 sinks within 40 um, seven to eight levels deep. On the placed top its mean arrival is 303.6 ps at SS (placement estimates, ``top_cts_1``).
+``core_clk`` enters on the spine's north edge and drives a small tree to the clock controller's twelve flops and the four phase gates. The four phase gates are moved to the middle of the partitions' clock pins before the tree is built, so that the chain from each gate to its partition is about 160 um long. Left where the placer puts them, they once sat 300 um from the northern partitions. Below gate 0 the spine's tree reaches about 16,100 registers through a BUFx12 root and clusters of at most 20 sinks within 40 um, seven to eight levels deep. On the placed top its mean arrival is 303.6 ps at SS (placement estimates, ``top_cts_1``).
 
 The tree builder would make the partitions, the three memories and the test clock muxes' phase-0 inputs leaves of the spine's tree, and would balance gates 1 to 3 against gate 0. Those pins are therefore disconnected before the tree is built (``flow/cts_top.tcl``) and hung back afterwards (``flow/cts_top_balance.tcl``):
 
