@@ -493,7 +493,7 @@ These rules settle cases that the sections above leave open. The testbench and t
 - Each top unit leaves reset 2 ``core_clk`` cycles after the core reset's synchronizer releases, and always at least one cycle before anything can send to it. The 16-cycle minimum core reset covers the deepest reset pipe.
 - Memory contents survive a core reset and the hand-over between the function and the BIST, so a march that starts with a read compares whatever the memory holds. Clearing the enable bit during a run stops it, and what it has written stays written.
 - Feature memory 2b+h of camera k (number 3 + 11k + 2b + h) holds words 256h to 256h+255 of bank b.
-- Outputs that are low during a reset fall at the first clock edge of their domain after the reset asserts, because their registers have synchronous resets.
+- Outputs that are low during a reset fall at the first clock edge of their domain after the reset asserts, because their registers have synchronous resets. The clock controller's scan enable clears as soon as the core reset asserts, so that scan flops take their reset values at that first edge. Inside the block, a partition's handshake outputs fall at the second edge of its clock, because the partition registers its reset at the pin.
 - A camera's ``pose_ready`` reaches the pose interpolator through two registers, so after group 127 the interpolator waits to see it low, and then high again, before it writes the next frame's table.
 - A change of ``FX``, ``FY``, ``CX`` or ``CY`` holds new points at the projection loop until the loop has drained, and then takes effect. ``GUESS`` is sampled as each point enters the loop.
 - A point dropped behind the camera or outside the image gives no record.
