@@ -144,6 +144,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core -min 0 [get_ports scan_out*]
 }
 
+# Registered scan enable in the test modes
+# The clock controller changes it only at a counter wrap, with every gate closed for the round
+# before and the round after, so it has four core cycles before the next pulse that uses it. The
+# clock controller's unit test fails when a closed round is removed.
+if {$mode in {shift capture}} {
+    set scan_enable_register [get_cells {scan_enable$_DFF_P*}]
+    set_multicycle_path -setup -start 4 -from $scan_enable_register
+    set_multicycle_path -hold -start 3 -from $scan_enable_register
+}
+
 # Register port, half of the reg_clk period outside
 if {$mode in {func mbist}} {
     set register [at_mean_arrival reg_clk]

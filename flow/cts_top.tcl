@@ -41,10 +41,20 @@ for {set k 0} {$k < 4} {incr k} {
     [$block findInst u_clock_control.u_phase_gate$k.u_icg] setLocation $pin_x $pin_y
 }
 
-# Port buffers
+# Tie cells, one beside each load
+# Synthesis leaves one tie cell of each kind, and the first sign-off run read up to 0.46 ns of
+# slew on the reset synchronizers' and the TAP's tied pins.
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+
+# Port buffers and design repair
+# test_mode is held by case analysis, and both commands pass over a net held constant; the first
+# sign-off run read 1.95 ns of slew at the clock muxes' selects, so it is freed here.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # Pins taken off the tree builder's nets

@@ -146,7 +146,7 @@ proc hang_pin {iterm net target} {
     puts [format "chain: %s from %s at %.1f ps, %.0f um, %d repeaters: %.1f ps" $pin_name [[$driver getInst] getName] \
         $source_arrival [ord::dbu_to_microns $distance] $steps $arrival]
     set added 0
-    while {$arrival < $target - 6.0 && $added < 12} {
+    while {$arrival < $target - 6.0 && $added < 16} {
         set cell [expr {$target - $arrival > 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -190,6 +190,21 @@ foreach held $held_pins {
     puts [format "branch %s: %d registers, %.1f ps from the mux input" [$mux getName] [llength $branch_sinks] $branch_delay]
     hang_pin $iterm $net [expr {$spine_mean - $branch_delay}]
 }
+
+# The clock controller's own registers and the core reset synchronizer: their branch of core_clk
+# is delayed to arrive at the spine's mean. Clocked 175 ps ahead of the spine, their paths into it
+# (core reset, scan enable, scan phase) missed hold by up to 121 ps at FF in the first sign-off run.
+set root [$block findInst clkbuf_regs_0_core_clk]
+if {$root eq "NULL"} {
+    error "no clkbuf_regs_0_core_clk: the tree builder did not split the controller's registers off"
+}
+set root_input [$root findITerm A]
+set root_net [$root_input getNet]
+set branch_sinks [sinks_below [[$root findITerm Y] getNet]]
+set branch_delay [expr {[mean_arrival $branch_sinks] - [get_property [get_pins clkbuf_regs_0_core_clk/A] arrival_max_rise]}]
+puts [format "branch clkbuf_regs_0_core_clk: %d registers, %.1f ps from its input" [llength $branch_sinks] $branch_delay]
+$root_input disconnect
+hang_pin $root_input $root_net [expr {$spine_mean - $branch_delay}]
 
 # Memories on the spine's leaves: a buffer of its own beside each, fed from the nearest leaf's
 # input net
