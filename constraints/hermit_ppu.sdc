@@ -50,7 +50,7 @@ switch $mode {
         # The clock controller's scan enable register is reset to 0 and takes 0 in every cycle
         # while test_mode is 0 (its next state is forced to 0 outside test mode), so its output
         # (QN, inverted) is held here as the timer cannot follow a register.
-        set_case_analysis 1 [get_pins {scan_enable$_DFF_P_/QN}]
+        set_case_analysis 1 [get_pins {scan_enable$_DFF_P*/QN}]
     }
     shift {
         set_case_analysis 1 [get_ports test_mode]
@@ -142,6 +142,16 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -min 0 [get_ports scan_in*]
     set_output_delay {*}$core -max 400 [get_ports scan_out*]
     set_output_delay {*}$core -min 0 [get_ports scan_out*]
+}
+
+# Registered scan enable in the test modes
+# The clock controller changes it only at a counter wrap, with every gate closed for the round
+# before and the round after, so it has four core cycles before the next pulse that uses it. The
+# clock controller's unit test fails when a closed round is removed.
+if {$mode in {shift capture}} {
+    set scan_enable_register [get_cells {scan_enable$_DFF_P*}]
+    set_multicycle_path -setup -start 4 -from $scan_enable_register
+    set_multicycle_path -hold -start 3 -from $scan_enable_register
 }
 
 # Register port, half of the reg_clk period outside

@@ -24,10 +24,37 @@ proc free_scan_enable {} {
 }
 free_scan_enable
 
-# Port buffers
+# Phase gates at the middle of the four partitions' clock pins
+# The placer puts the gates wherever the controller's few nets pull them, once 300 um from two
+# of the partitions, whose chains then arrived 46 ps late. From the middle each is about 160 um.
+set pin_x 0
+set pin_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "camera_partition"} {
+        set box [[$inst findITerm clk] getBBox]
+        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 8}]
+        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 8}]
+    }
+}
+puts "phase gates moved to [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}] um"
+for {set k 0} {$k < 4} {incr k} {
+    [$block findInst u_clock_control.u_phase_gate$k.u_icg] setLocation $pin_x $pin_y
+}
+
+# Tie cells, one beside each load
+# Synthesis leaves one tie cell of each kind, and the first sign-off run read up to 0.46 ns of
+# slew on the reset synchronizers' and the TAP's tied pins.
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+
+# Port buffers and design repair
+# test_mode is held by case analysis, and both commands pass over a net held constant; the first
+# sign-off run read 1.95 ns of slew at the clock muxes' selects, so it is freed here.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # Pins taken off the tree builder's nets
