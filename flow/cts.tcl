@@ -21,6 +21,11 @@ proc free_mode_pins {} {
 }
 free_mode_pins
 
+# Tie cells, one beside each load
+# Synthesis ties the 15 constant ret_data outputs to one net, which joined distinct nets of the
+# top inside the partition (four shorts in the top's LVS).
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+
 # Port buffers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
