@@ -18,7 +18,7 @@ The partition's outline follows from its synthesized area. The floorplan script 
    * - die
      - 128.63 x 191.70 um
 
-The plan's estimate was a core of about 114 x 170 um for 24,000 cells. The synthesized partition has 37,105 cells, so the outline grew to match. This is the outline proposed for RTL freeze, which waits for the top's first sign-off run.
+The plan's estimate was a core of about 114 x 170 um for 24,000 cells. The synthesized partition has 37,105 cells, so the outline grew to match. This is the partition's outline at RTL freeze, whose RTL has not changed since 6db36e1.
 
 All signal pins are on the east edge, which faces the spine. Pins of ``point_``, ``ret_``, ``pose_``, ``cfg_``, ``mbist_`` and scan take the southern 55% of the edge, ``clk`` and ``rst_n`` sit at 60 to 70%, and ``feat_`` takes the northern quarter. Pins are on M4, the horizontal layer nearest the cells.
 
@@ -32,7 +32,7 @@ The grid has M1 rails, M2 followpins, M5 straps (0.12 um every 5.4 um) and M6 st
 Top
 ---
 
-On commit 6db36e1 the top's own instances take 18,306 um2, so the spine is 85.32 um wide and the die 342.58 x 390.69 um: two partitions and the spine wide, and two partitions high with the north pair starting at 198.72 um. This is the top's outline proposed for RTL freeze. The plan's 56 um spine assumed a top of about 15,000 cells.
+At RTL freeze (the RTL of 42267ef, whose clock controller resets its scan enable asynchronously) the top's own instances take 18,282 um2, so the spine is 85.10 um wide and the die 342.36 x 390.69 um: two partitions and the spine wide, and two partitions high with the north pair starting at 198.72 um. This is the top's outline at RTL freeze. The routed top of ``top_route_2`` was built from the netlist of 6db36e1, whose spine was 85.32 um wide. The plan's 56 um spine assumed a top of about 15,000 cells.
 
 The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 6.98 um apart, because place_macro moves a block by up to 0.144 um to align its pins with the tracks, so the north partitions start on a 2.16 um grid where rows and tracks agree. The gap has rows over the spine only, so it stays free of cells. The rows on the die's north and south edges are removed, because the die edge would cut their outer rail in half and leave it with no via to the straps. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
 

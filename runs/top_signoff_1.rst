@@ -105,6 +105,11 @@ Checks of the project's own on the same layout
   capture from every counter phase passes, the reset simulation passes on the partition and on
   both RTLs and fails on the top's final netlist (handshakes unknown after the first edge of the
   reset, as above).
+- ``make check-ir-top`` with the activity of the final netlists (``make activity``: painting
+  191.45 mW, shift 133.80 mW at the top, 100% of pins annotated), fed at the bump array: fails
+  with 2.819% on VDD and 3.651% on VSS at 1.25 times painting against the top's 2.00% share, and
+  3.471% and 4.217% with the partition's own drop against 3% per rail, worst at ``u_camera2``'s
+  supply pins. ``make check-ir-partition`` passes (0.652% and 0.566% against 1.00%).
 - ``make check-flat-timing``: fails, because 191 drivers have no parasitics in the flat session;
   its hold figures (+15.9 ps at FF in func) also disagree with the sign-off run's -120.8 ps, which
   is not yet explained.
