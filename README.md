@@ -70,7 +70,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
 
-CI in a fresh clone of e4cf1a7 passed all 12 steps in 25 minutes, run beside a layout run with `THREADS=6 SIGNOFF_JOBS=6`. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. They ran on this machine's built databases (`make test-netlist`: 9 passed, including the reset simulation's new check during reset). A CI run on the commits since e4cf1a7 had not finished when this README was written.
+CI in a fresh clone of 964ebda (the frozen RTL and the scripts for the next top layout) passed all 12 steps in 31 minutes, run beside other jobs with `THREADS=4 SIGNOFF_JOBS=6`; that of e4cf1a7 passed in 25. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. They ran on this machine's built databases: `make test-netlist` 9 passed (with the reset simulation's new check during reset), `make test-physical` 39 passed on the routed top of `top_route_2`.
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
