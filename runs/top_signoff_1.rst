@@ -110,6 +110,9 @@ Checks of the project's own on the same layout
   with 2.819% on VDD and 3.651% on VSS at 1.25 times painting against the top's 2.00% share, and
   3.471% and 4.217% with the partition's own drop against 3% per rail, worst at ``u_camera2``'s
   supply pins. ``make check-ir-partition`` passes (0.652% and 0.566% against 1.00%).
-- ``make check-flat-timing``: fails, because 191 drivers have no parasitics in the flat session;
-  its hold figures (+15.9 ps at FF in func) also disagree with the sign-off run's -120.8 ps, which
-  is not yet explained.
+- ``make check-flat-timing`` (scripts after 0c2b7e6, which count unconstrained endpoints):
+  fails. In func and mbist 85,375 endpoints are untimed, because OpenSTA passes no edge through
+  the phase gates in the flat session, so its func figures (hold +15.9 ps at FF) leave the spine
+  out; before the count was added the check reported those figures alone. Shift and capture miss
+  by -666 ps of setup and -329 ps of hold with the current constraints. The 191 unannotated
+  drivers are all drivers without loads (the tree's dummy loads and unread inputs).

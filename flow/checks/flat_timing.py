@@ -64,6 +64,11 @@ def parse(output, log):
             raise ValueError(f"no count of {kind} drivers in {log}")
         if int(match.group(1)):
             faults.append(f"{match.group(1)} {kind} drivers")
+    if "UNCONSTRAINED CHECKED" not in [line.strip() for line in output.splitlines()]:
+        raise ValueError(f"no check of unconstrained endpoints in {log}")
+    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.", output)
+    if match and int(match.group(1)):
+        faults.append(f"{match.group(1)} unconstrained endpoints")
     slack = {}
     for kind in ("SETUP", "HOLD"):
         match = re.search(rf"^{kind} (\S+)$", output, re.M)

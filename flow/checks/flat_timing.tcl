@@ -33,6 +33,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Endpoints that no clock reaches are untimed, and the slack below leaves them out
+check_setup -unconstrained_endpoints
+puts "UNCONSTRAINED CHECKED"
 puts "SETUP [worst_slack -max]"
 puts "HOLD [worst_slack -min]"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(REPORT)

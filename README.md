@@ -34,7 +34,7 @@ Each figure names its run (runs/) and commit. Partition layout figures come from
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 on d92c4cf; top 27 of 30 and 17 of 20 | `top_signoff_1` |
 | coverage | 90% of lines and branches | partition 99.9% and 98.3% on d92c4cf; top 98.5% and 97.3% | `top_signoff_1` |
 | scan shift, capture and reset simulations | pass on the final netlist | both levels' final netlists: scan shift and capture pass; reset passes on the partition and on both RTLs and fails on the top's final netlist (handshakes unknown after the first edge of a reset, fixed in the RTL since) | `make netlist-sim` on `top_route_2` |
-| flat timing | met across the hierarchy | fails: 191 drivers without parasitics in the flat session, and its func hold at FF (+15.9 ps) disagrees with the top's sign-off run | `make check-flat-timing` on `top_signoff_1` |
+| flat timing | met across the hierarchy | fails: in func and mbist 85,375 endpoints are untimed, because OpenSTA passes no edge through the phase gates in the flat session, so its func figures leave the spine out; shift and capture -666 ps setup and -329 ps hold (current constraints); 191 drivers without loads are counted as unannotated | `make check-flat-timing` on `top_signoff_1`, scripts of this commit |
 
 ## Layout of the repository
 
@@ -86,7 +86,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_1.r
   - ports kept 0.144 um clear of the M5 straps at the die edge (routing and DRC);
   - the partition's tied outputs on tie cells of their own (LVS); this needs the partition built and signed off again;
   - the four phase gates moved to the middle of the partitions' clock pins before the tree, after the new RTL's placement put them 300 um from two partitions.
-- Still without a change in hand: IR drop fed at the bump array is 8.51% against 1.6% in sign-off's check and 3.471% against 3% per rail in the project's script, worst at a partition's supply pins, so the M7 straps that carry the current into the partitions need widening; the TAP's `tdo` output and `trst_n` removal in the test modes; flat timing's unannotated drivers and its disagreement with the sign-off run's hold figure.
+- Still without a change in hand: IR drop fed at the bump array is 8.51% against 1.6% in sign-off's check and 3.471% against 3% per rail in the project's script, worst at a partition's supply pins, so the M7 straps that carry the current into the partitions need widening; the TAP's `tdo` output and `trst_n` removal in the test modes; flat timing, whose session leaves the spine's registers untimed behind the phase gates and counts load-less drivers as unannotated.
 - The top is 88,166 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off (`partition_eco_1`), with small margins: setup +3.3 ps and hold +6.2 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says.
 - The painting activity for the top's own nets comes from a generated toggle monitor, because Verilator stops with an internal error (V3Localize) when it traces the top together with the bench; the partitions' activity comes from Verilator's own trace.
