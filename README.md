@@ -34,7 +34,7 @@ Each figure names its run (runs/) and commit. Partition layout figures come from
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 on d92c4cf; top 27 of 30 and 17 of 20 | `top_signoff_1` |
 | coverage | 90% of lines and branches | partition 99.9% and 98.3% on d92c4cf; top 98.5% and 97.3% | `top_signoff_1` |
 | scan shift, capture and reset simulations | pass on the final netlist | both levels' final netlists: scan shift and capture pass; reset passes on the partition and on both RTLs and fails on the top's final netlist (handshakes unknown after the first edge of a reset, fixed in the RTL since) | `make netlist-sim` on `top_route_2` |
-| flat timing | met across the hierarchy | fails: in func and mbist 85,375 endpoints are untimed, because OpenSTA passes no edge through the phase gates in the flat session, so its func figures leave the spine out; shift and capture -666 ps setup and -329 ps hold (current constraints); 191 drivers without loads are counted as unannotated | `make check-flat-timing` on `top_signoff_1`, scripts of this commit |
+| flat timing | met across the hierarchy | fails: in func and mbist 85,375 endpoints are untimed, because OpenSTA passes no edge through the phase gates in the flat session, so its func figures leave the spine out; shift and capture -666 ps setup and -329 ps hold (current constraints); 191 drivers without loads are counted as unannotated | `make check-flat-timing` on `top_signoff_1`, scripts of 21c37c1 |
 
 ## Layout of the repository
 
