@@ -177,11 +177,17 @@ if {$mode in {func mbist}} {
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
 } else {
-    # In test mode the register port and the TAP run on phase 0
-    set_input_delay {*}$core -max 400 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi trst_n}]
-    set_input_delay {*}$core -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi trst_n}]
-    set_output_delay {*}$core -max 400 [get_ports {csr_ack csr_rdata* tdo}]
-    set_output_delay {*}$core -min 0 [get_ports {csr_ack csr_rdata* tdo}]
+    # In test mode the register port and the TAP run on phase 0, so the tester times their ports
+    # on phase 0. tdo changes on the falling edge of phase 0 and is sampled at the next phase 0
+    # pulse. The tester holds trst_n low in the test modes (Hermit-PPU interface, section Scan), so
+    # the TAP stays in Test-Logic-Reset and its asynchronous reset has no recovery or removal
+    # check there.
+    set phase0 [at_mean_arrival [expr {$mode eq "shift" ? "shift_clk0" : "capture_clk0"}]]
+    set_input_delay {*}$phase0 -max 400 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi}]
+    set_input_delay {*}$phase0 -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi}]
+    set_output_delay {*}$phase0 -max 400 [get_ports {csr_ack csr_rdata* tdo}]
+    set_output_delay {*}$phase0 -min 0 [get_ports {csr_ack csr_rdata* tdo}]
+    set_case_analysis 0 [get_ports trst_n]
 }
 
 # Asynchronous resets

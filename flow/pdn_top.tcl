@@ -17,8 +17,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7 straps sit in the free two thirds between the reserved stripes
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 15.36 -offset 4.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+# M8 and M9 carry only supply. Sign-off's resistance for them is 0.401 ohm a square, and the deck
+# allows no strap wider than 2 um, so the mesh is made of many 1.6 um straps: each net covers 1.6
+# of every 5.6 um on both layers (a sheet of about 1.4 ohm a square each way). A 25 um pitch left
+# the drop at the partitions' supply pins at 8.5% (runs/top_signoff_1.rst).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -45,17 +45,24 @@ def feed_points(block, dbu):
             x = (width - (columns - 1) * PITCH) / 2 + column * PITCH
             y = (height - (rows - 1) * PITCH) / 2 + row * PITCH
             name = "VDD" if (column + row) % 2 == 0 else "VSS"
-            # The strap of the bump's net nearest the bump's centre carries its feed points
-            strap = min(nets[name], key=lambda box: abs((box.xMin() + box.xMax()) / 2 / dbu - x)
+            # Every strap of the bump's net that runs under the pad carries feed points; where none
+            # does, the nearest one within half a pitch does
+            def distance(box):
+                return (abs((box.xMin() + box.xMax()) / 2 / dbu - x)
                         + max(0.0, box.yMin() / dbu - y, y - box.yMax() / dbu))
-            centre = (strap.xMin() + strap.xMax()) / 2 / dbu
-            if abs(centre - x) > PITCH / 2:
-                sys.exit(f"power_sources: no {name} strap within {PITCH / 2} um of the bump at {x}, {y}")
-            offset = -PAD / 2
-            while offset <= PAD / 2:
-                along = min(max(y + offset, strap.yMin() / dbu), strap.yMax() / dbu)
-                points[name].append((round(centre, 3), round(along, 3)))
-                offset += STEP
+            under = [box for box in nets[name] if distance(box) <= PAD / 2]
+            if not under:
+                nearest = min(nets[name], key=distance)
+                if distance(nearest) > PITCH / 2:
+                    sys.exit(f"power_sources: no {name} strap within {PITCH / 2} um of the bump at {x}, {y}")
+                under = [nearest]
+            for strap in under:
+                centre = (strap.xMin() + strap.xMax()) / 2 / dbu
+                offset = -PAD / 2
+                while offset <= PAD / 2:
+                    along = min(max(y + offset, strap.yMin() / dbu), strap.yMax() / dbu)
+                    points[name].append((round(centre, 3), round(along, 3)))
+                    offset += STEP
     return points
 
 

@@ -62,8 +62,14 @@ def parse(output, log):
         match = re.search(rf"^Found (\d+) {kind} drivers\.", output, re.M)
         if match is None:
             raise ValueError(f"no count of {kind} drivers in {log}")
-        if int(match.group(1)):
+        if kind == "partially unannotated" and int(match.group(1)):
             faults.append(f"{match.group(1)} {kind} drivers")
+    # Drivers without loads have nothing to annotate; the script counts the others
+    match = re.search(r"^UNANNOTATED WITH LOADS (\d+) WITHOUT LOADS (\d+)$", output, re.M)
+    if match is None:
+        raise ValueError(f"no count of unannotated drivers with loads in {log}")
+    if int(match.group(1)):
+        faults.append(f"{match.group(1)} unannotated drivers with loads")
     if "UNCONSTRAINED CHECKED" not in [line.strip() for line in output.splitlines()]:
         raise ValueError(f"no check of unconstrained endpoints in {log}")
     match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.", output)
@@ -124,6 +130,8 @@ def main():
                           SPEF=spefs[corner][options.design],
                           BLOCK_SPEFS=" ".join(f"{block} {spefs[corner][block]}" for block in blocks),
                           REPORT=out / f"{mode}_{corner}.rpt")
+            if mode in ("func", "mbist"):
+                values["FLOW_GATED_CLOCKS"] = "1"
             try:
                 slack, faults = parse(session.sta(SCRIPT, log, TIMEOUT, **values), log)
             except (session.SessionError, ValueError) as error:

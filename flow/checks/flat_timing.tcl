@@ -26,9 +26,57 @@ foreach {block spef} $::env(BLOCK_SPEFS) {
         puts "BLOCK [get_full_name $instance] $spef"
     }
 }
-report_parasitic_annotation
+# A driver without loads (a tree's dummy load, an unread input) has nothing to annotate, so
+# the unannotated drivers are counted again with those left out
+proc has_load {pin} {
+    set pins [sta::Pin_connected_pin_iterator $pin]
+    set found 0
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[sta::Pin_is_load $other] && ![sta::Pin_is_hierarchical $other]} {
+            set found 1
+        }
+    }
+    $pins finish
+    return $found
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+set loaded 0
+set loadless 0
+set listing 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers\.} $line]} {
+        set listing 1
+        continue
+    }
+    if {[regexp {^Found \d+ partially unannotated drivers\.} $line]} {
+        set listing 0
+        continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+        error "unannotated driver $name is neither a pin nor a port"
+    }
+    if {[has_load $pin]} {
+        incr loaded
+        puts "UNANNOTATED LOADED $name"
+    } else {
+        incr loadless
+    }
+}
+puts "UNANNOTATED WITH LOADS $loaded WITHOUT LOADS $loadless"
 
-# Port budgets count from the built tree, as at sign-off
+# Port budgets count from the built tree, as at sign-off. OpenSTA passes no edge through a clock
+# gate whose enable is held at 1, so in func and mbist the constraints name each phase gate's
+# output as a clock of its own, as in the flow (FLOW_GATED_CLOCKS, set by the caller).
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

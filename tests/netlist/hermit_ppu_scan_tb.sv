@@ -93,7 +93,9 @@ module hermit_ppu_scan_tb;
     trst_n = 1'b1;
     repeat (20) @(negedge core_clk);
 
-    // Test mode in capture, then find counter value 0 from scan_phase
+    // Test mode in capture, with the TAP held in reset as the tester holds it in test mode,
+    // then find counter value 0 from scan_phase
+    trst_n = 1'b0;
     test_mode = 1'b1;
     waited = 0;
     do begin
