@@ -38,6 +38,7 @@ def feed_points(block, dbu):
     height = die.yMax() / dbu
     nets = {"VDD": straps(block, "VDD"), "VSS": straps(block, "VSS")}
     points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
     columns = int(width // PITCH)
     rows = int(height // PITCH)
     for column in range(columns):
@@ -45,6 +46,7 @@ def feed_points(block, dbu):
             x = (width - (columns - 1) * PITCH) / 2 + column * PITCH
             y = (height - (rows - 1) * PITCH) / 2 + row * PITCH
             name = "VDD" if (column + row) % 2 == 0 else "VSS"
+            bumps[name] += 1
             # Every strap of the bump's net that runs under the pad carries feed points; where none
             # does, the nearest one within half a pitch does
             def distance(box):
@@ -63,7 +65,7 @@ def feed_points(block, dbu):
                     along = min(max(y + offset, strap.yMin() / dbu), strap.yMax() / dbu)
                     points[name].append((round(centre, 3), round(along, 3)))
                     offset += STEP
-    return points
+    return points, bumps
 
 
 def main():
@@ -71,7 +73,7 @@ def main():
     db = odb.read_db(odb.dbDatabase.create(), database)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    points = feed_points(block, dbu)
+    points, bumps = feed_points(block, dbu)
 
     lines = [BEGIN, "[power]"]
     for name in ("VDD", "VSS"):
@@ -86,7 +88,6 @@ def main():
     else:
         text = text.rstrip("\n") + "\n\n" + block_text
     open(config, "w").write(text)
-    bumps = {name: len(set(points[name])) // (int(PAD // STEP) + 1) for name in points}
     print(f"power_sources: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
           f"{len(set(points['VDD']))} and {len(set(points['VSS']))} feed points on {LAYER}, written to {config}")
 

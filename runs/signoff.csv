@@ -4,18 +4,18 @@ camera_partition,bench_paint_latency_ns,43558
 camera_partition,bench_sorted_latency_ns,94150
 camera_partition,bench_three_pass_cycles,9
 camera_partition,bench_two_pass_cycles,6
-camera_partition,cell_area_um2,6053.47
+camera_partition,cell_area_um2,6053.95
 camera_partition,core_area_um2,23800.4
 camera_partition,die_area_um2,24658
 camera_partition,excepted_endpoints,0
 camera_partition,exceptions,10
-camera_partition,hold_slack_ns,0.006217
+camera_partition,hold_slack_ns,0.006403
 camera_partition,period_ns,1
-camera_partition,power_mw,47.04
-camera_partition,setup_slack_ns,0.003292
+camera_partition,power_mw,47.043
+camera_partition,setup_slack_ns,0.005723
 camera_partition,synth_cells,37105
 camera_partition,timed_endpoints,54047
-camera_partition,wire_length_um,254637
+camera_partition,wire_length_um,254659
 hermit_ppu,bench_cycles,57894
 hermit_ppu,bench_paint_latency_ns,43558
 hermit_ppu,bench_sorted_latency_ns,94150

@@ -1,0 +1,18 @@
+camera_partition, rebuilt with one tie cell for each tied output
+=================================================================
+
+The partition was built again from synthesis to GDS (``make final-partition`` and its views, one
+openroad session a corner) on the scripts of 964ebda and the RTL of 61fde85, because its constant
+``ret_data`` outputs had shared one tie net, which the top's LVS read as shorts
+(runs/top_signoff_1.rst). Stage times on this machine: synthesis to global route 9 minutes,
+detailed route 15 minutes to 0 violations, ECO and finish 25 minutes.
+
+- ECO stage: setup WNS 0, hold worst slack +6.4 ps (flow's own extraction, ``eco_after.rpt``).
+- ``signoff run signoff/camera_partition.toml --out build/signoff/camera_partition --record -j 6``,
+  20 minutes::
+
+    SIGNOFF PASS camera_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+  Figures: setup slack +5.7 ps, hold slack +6.4 ps, power 47.04 mW, cell area 6,053.95 um2,
+  37,105 synthesized cells, wire length 254,660 um. Mutants: 4 survivors in the whole design and
+  2 in control logic are listed in the tool's notes, within its limits.
