@@ -14,5 +14,11 @@ detailed route 15 minutes to 0 violations, ECO and finish 25 minutes.
     SIGNOFF PASS camera_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
   Figures: setup slack +5.7 ps, hold slack +6.4 ps, power 47.04 mW, cell area 6,053.95 um2,
-  37,105 synthesized cells, wire length 254,660 um. Mutants: 4 survivors in the whole design and
-  2 in control logic are listed in the tool's notes, within its limits.
+  37,105 synthesized cells, wire length 254,660 um. The mutants check passes within its limits,
+  and its notes name five surviving mutants, which no test yet kills:
+
+  - ``projection_loop.sv:319``, the reset value of ``u_projection_loop.ring_frame`` stuck at 1
+  - ``mbist_collar.sv:210``, bit 2 of a collar's ``fail_element`` inverted
+  - ``bilinear_gather.sv:324``, bit 22 of ``u_bilinear_gather.finish_fields`` inverted
+  - ``partition_registers.sv:71``, bit 18 of the ``painted`` counter's increment stuck at 0 (control)
+  - ``mbist_collar.sv:83``, a collar's ``command_write`` stuck at 1 (control)
