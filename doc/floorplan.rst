@@ -38,7 +38,7 @@ The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX
 
 Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. About 550 ports share each 85 um edge on M5. No port sits within 0.144 um (three tracks) of an M5 power strap, because the router could not reach ports beside the straps' ends without spacing violations. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
 
-One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins.
+One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins. M8 and M9 carry no signals, so the mesh fills them densely: straps of 1.6 um every 5.6 um for each net on both layers. The deck allows no strap wider than 2 um on these layers, and at sign-off's 0.4 ohm a square a mesh with a 25 um pitch dropped 8.5% at the partitions' supply pins, against the top's share of 1.6%.
 
 Clocks and modes
 ----------------
