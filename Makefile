@@ -156,7 +156,7 @@ build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb flow/route.tcl
 build/$(TOP)/5_route.odb: build/$(TOP)/5_1_grt.odb flow/route_detail.tcl
 	LEVEL=$(TOP) DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route_detail.log flow/route_detail.tcl
 
-build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl
+build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl
 	mkdir -p build/$(TOP)/eco
 	LEVEL=$(TOP) DATABASE=5_route.odb SPEF=build/$(TOP)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract.log flow/extract.tcl

@@ -49,6 +49,13 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Clock leaves of the top whose sinks lie far apart are split (flow/clock_leaves.tcl)
+if {$level eq "hermit_ppu"} {
+    source flow/clock_leaves.tcl
+    set moved_buffers [split_clock_leaves 50.0]
+    set existing [lmap inst $existing {expr {$inst in $moved_buffers ? [continue] : $inst}}]
+}
 repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 repair_hold_test_mode $eco_margin -placement
