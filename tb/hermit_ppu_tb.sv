@@ -868,10 +868,13 @@ module hermit_ppu_tb;
   // leaves the pose tables unwritten above some address. The march reads every
   // word before it writes the background back, so MBIST_STATUS names the
   // lowest failing memory with the address and element of its first fault.
+  localparam logic [1:0] SolidBackground = 2'd0;
   localparam logic [1:0] StripeBackground = 2'd2;
   localparam logic [63:0] StripeWord = 64'hAAAA_AAAA_AAAA_AAAA;
   localparam logic [7:0] FaultAddress [8] = '{8'h35, 8'hCA, 8'h96, 8'h69, 8'hB4, 8'h4B, 8'hE7, 8'h1C};
   localparam int PoseTableMemory = 11;
+  localparam int TranslationMemory = 13;
+  localparam logic [15:0] Translation [3] = '{16'h0123, 16'hFE80, 16'h0040};
   localparam int StopSteps = 28;
 
   // Pixel of feature memory 2*bank + half at the given word
@@ -938,8 +941,10 @@ module hermit_ppu_tb;
     logic [31:0] status;
     logic [31:0] expected;
     int polls;
+    int memory;
     int camera;
     int flipped_bit;
+    logic [7:0] address;
     tap_instruction(InstructionProgram);
     u_tap.shift_dr({64'h0, fault_march()}, 192, captured);
 
@@ -947,19 +952,23 @@ module hermit_ppu_tb;
     start_bist(StripeBackground);
     wait_bist(status, polls);
 
-    // one feature memory at a time, each in a different camera from the last
-    for (int memory = 0; memory < 8; memory++) begin
+    // One feature memory at a time, each in a different camera from the last.
+    // Every memory is faulted twice, the second time at the neighbouring
+    // address, so that its failure is seen at an odd and at an even address.
+    for (int trial = 0; trial < 16; trial++) begin
       pulse_core_reset();
       wait_core_ready();
-      camera = (memory + 2) % 4;
-      flipped_bit = (9 * memory + 4) % 64;
-      load_fault_map(camera, fault_pixel(memory, FaultAddress[memory]), 64'h1 << flipped_bit);
+      memory = trial % 8;
+      address = FaultAddress[memory] ^ 8'(trial / 8);
+      camera = (trial + 2 + trial / 8) % 4;
+      flipped_bit = (9 * trial + 4) % 64;
+      load_fault_map(camera, fault_pixel(memory, address), 64'h1 << flipped_bit);
       start_bist(StripeBackground);
       wait_bist(status, polls);
-      expected = {13'h0, 3'd0, FaultAddress[memory], 6'(3 + 11 * camera + memory), 2'b11};
+      expected = {13'h0, 3'd0, address, 6'(3 + 11 * camera + memory), 2'b11};
       if (status != expected)
         fail($sformatf("MBIST_STATUS 0x%08h with a fault in memory %0d address %0d bit %0d, expected 0x%08h",
-                       status, 3 + 11 * camera + memory, FaultAddress[memory], flipped_bit, expected));
+                       status, 3 + 11 * camera + memory, address, flipped_bit, expected));
     end
 
     // This write run is stopped once its sweep has passed the 64-word
@@ -978,7 +987,30 @@ module hermit_ppu_tb;
         status[31:16] != 16'h0)
       fail($sformatf("MBIST_STATUS 0x%08h with the pose tables unwritten above the stop, expected memory %0d element 0",
                      status, PoseTableMemory));
-    $display("memory faults found in 9 memories, pose table unwritten from address %0d", status[15:8]);
+    $display("memory faults found in 8 feature memories at 16 addresses, pose table unwritten from address %0d", status[15:8]);
+
+    // With the extrinsic rotation at its reset value of 0, every pose is the
+    // camera's translation alone (t = t_ext), which is held in the third pose
+    // memory. Camera 0 alone gets a translation, and the memories are cleared
+    // to the solid background first, so the same stopped run must find pose
+    // memory 2 of camera 0 and nothing below it.
+    pulse_core_reset();
+    wait_core_ready();
+    start_bist(SolidBackground);
+    wait_bist(status, polls);
+    for (int i = 0; i < 3; i++) write_register(AddressCameraBase + 16'(9 + i), 32'(Translation[i]));
+    send_empty_frame();
+    wait_pose_tables();
+    start_bist(SolidBackground);
+    repeat (StopSteps) u_tap.move(1'b0);
+    write_bist_control(8'h00);
+    start_bist(SolidBackground);
+    wait_bist(status, polls);
+    if (status[1:0] != 2'b11 || status[7:2] != 6'(TranslationMemory) || status[15:8] < 8'd64 || status[15:8] > 8'd127 ||
+        status[31:16] != 16'h0)
+      fail($sformatf("MBIST_STATUS 0x%08h with camera 0 translated and the pose tables unwritten above the stop, expected memory %0d element 0",
+                     status, TranslationMemory));
+    $display("third pose memory unwritten from address %0d", status[15:8]);
   endtask
 
   // Odometry slots that the case reads
