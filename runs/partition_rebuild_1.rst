@@ -22,3 +22,22 @@ detailed route 15 minutes to 0 violations, ECO and finish 25 minutes.
   - ``bilinear_gather.sv:324``, bit 22 of ``u_bilinear_gather.finish_fields`` inverted
   - ``partition_registers.sv:71``, bit 18 of the ``painted`` counter's increment stuck at 0 (control)
   - ``mbist_collar.sv:83``, a collar's ``command_write`` stuck at 1 (control)
+
+Later bench changes for the survivors
+-------------------------------------
+
+``signoff run signoff/camera_partition.toml --only bench,mutants`` after the bench change of the
+next commit: bench and mutants pass, 28 of 30 caught over all modules and 19 of 20 in control
+logic, with the same draw. Two survivors are killed by new checks in the ``tap`` test: every
+feature memory is faulted at an odd and an even address (mutant 24), and a stopped BIST run must
+find camera 0's translation memory after the memories were cleared (mutant 91). Three remain,
+listed here as weaknesses of the bench:
+
+- mutant 1 (``ring_frame`` reset value): by our reasoning no port shows it, because a slot behind
+  another always carries the same frame number while points of the next frame wait in the point
+  queue; no proof was run
+- mutant 32 (``finish_fields`` bit 22 inverted): a record reads the register exactly one edge
+  after it is loaded, so the flip and the inversion cancel; by our reasoning it changes no output,
+  and no proof was run
+- mutant 90 (bit 18 of the ``PAINTED`` counter): it needs 262,144 records from one camera, at
+  least about a million core cycles, which no bench run within the run-time limits reaches
