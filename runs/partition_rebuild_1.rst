@@ -27,7 +27,7 @@ Later bench changes for the survivors
 -------------------------------------
 
 ``signoff run signoff/camera_partition.toml --only bench,mutants`` after the bench change of the
-next commit: bench and mutants pass, 28 of 30 caught over all modules and 19 of 20 in control
+previous commit: bench and mutants pass, 28 of 30 caught over all modules and 19 of 20 in control
 logic, with the same draw. Two survivors are killed by new checks in the ``tap`` test: every
 feature memory is faulted at an odd and an even address (mutant 24), and a stopped BIST run must
 find camera 0's translation memory after the memories were cleared (mutant 91). Three remain,
