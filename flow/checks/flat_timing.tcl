@@ -58,13 +58,8 @@ foreach line [split $annotation "\n"] {
     if {!$listing || $name eq ""} {
         continue
     }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-        set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] == 0} {
-        error "unannotated driver $name is neither a pin nor a port"
-    }
+    # A top-level input port is a driver too, and its pin is found by the port's name
+    set pin [sta::get_port_pin_error driver $name]
     if {[has_load $pin]} {
         incr loaded
         puts "UNANNOTATED LOADED $name"
