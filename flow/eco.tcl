@@ -60,8 +60,11 @@ repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 repair_hold_test_mode $eco_margin -placement
 
+# A resized cell may now overlap its neighbour, so it is legalised with the new ones
 foreach inst $existing {
-    $inst setPlacementStatus LOCKED
+    if {[dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
 }
 detailed_placement
 foreach inst $existing {
