@@ -68,3 +68,20 @@ The first attempt stopped in legalisation::
 
 Setup repair had upsized a port buffer, and the stage had locked it with the unchanged cells.
 Resized cells are now legalised with the new ones.
+
+The second attempt (scripts of 3b30e20) ran through. On the routed top's own extraction, before the
+stage, setup read -10.2 ps at one endpoint and hold +2.4 ps at FF (``eco_before.rpt``). The stage
+split the six clock leaves, inserted 39 hold buffers and resized two cells; 80 nets changed, and the
+wires of 2,286 nets beside new and resized cells were cleared. Its detailed route reached 0
+violations in five iterations and 31 minutes::
+
+    3999 332 191 10 0
+    [INFO DRT-0267] cpu time = 03:34:40, elapsed time = 00:30:38, memory = 26565.40 (MB), peak = 29960.12 (MB)
+
+After the stage, on a new extraction: setup WNS 0, hold worst slack +4.1 ps (``eco_after.rpt``).
+Fill, the final database and the GDS followed (146 cells; ``fakeram7_128x64`` has no layout in the
+kit and is left empty, as before).
+
+``make check-physical-top`` on the final database: 7 passed. Chains of 234 to 236 flops (0.85%),
+hold buffers and delay cells 1.30% of the standard-cell area (2,665 cells), SLVT 0.02%, widest
+channel 6.984 um, 33.65% of the M7 tracks kept free.
