@@ -100,23 +100,30 @@ if {[info exists ::env(FLOW_GATED_CLOCKS)] && $mode in {func mbist}} {
     set core [at_mean_arrival core_clk_gate0]
 }
 
+# In the test modes core_clk itself reaches only the clock controller, and the spine's port
+# registers run on phase 0, so the tester times the functional ports on phase 0
+set ports_clock $core
+if {$mode in {shift capture}} {
+    set ports_clock [at_mean_arrival [expr {$mode eq "shift" ? "shift_clk0" : "capture_clk0"}]]
+}
+
 # Radar intake, 450 ps outside
-set_input_delay {*}$core -max 450 [get_ports {radar_tvalid radar_tdata* radar_tlast}]
-set_input_delay {*}$core -min 0 [get_ports {radar_tvalid radar_tdata* radar_tlast}]
-set_output_delay {*}$core -max 450 [get_ports radar_tready]
-set_output_delay {*}$core -min 0 [get_ports radar_tready]
+set_input_delay {*}$ports_clock -max 450 [get_ports {radar_tvalid radar_tdata* radar_tlast}]
+set_input_delay {*}$ports_clock -min 0 [get_ports {radar_tvalid radar_tdata* radar_tlast}]
+set_output_delay {*}$ports_clock -max 450 [get_ports radar_tready]
+set_output_delay {*}$ports_clock -min 0 [get_ports radar_tready]
 
 # Feature streams, 500 ps outside
-set_input_delay {*}$core -max 500 [get_ports {feat*_valid feat*_data* feat*_last}]
-set_input_delay {*}$core -min 0 [get_ports {feat*_valid feat*_data* feat*_last}]
-set_output_delay {*}$core -max 500 [get_ports feat*_ready]
-set_output_delay {*}$core -min 0 [get_ports feat*_ready]
+set_input_delay {*}$ports_clock -max 500 [get_ports {feat*_valid feat*_data* feat*_last}]
+set_input_delay {*}$ports_clock -min 0 [get_ports {feat*_valid feat*_data* feat*_last}]
+set_output_delay {*}$ports_clock -max 500 [get_ports feat*_ready]
+set_output_delay {*}$ports_clock -min 0 [get_ports feat*_ready]
 
 # Painted output, 400 ps outside
-set_input_delay {*}$core -max 400 [get_ports paint_tready]
-set_input_delay {*}$core -min 0 [get_ports paint_tready]
-set_output_delay {*}$core -max 400 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
-set_output_delay {*}$core -min 0 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
+set_input_delay {*}$ports_clock -max 400 [get_ports paint_tready]
+set_input_delay {*}$ports_clock -min 0 [get_ports paint_tready]
+set_output_delay {*}$ports_clock -max 400 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
+set_output_delay {*}$ports_clock -min 0 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
 
 # Scan: scan_en and scan_phase on core_clk, scan_in and scan_out on the phase clocks
 set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode}]
@@ -138,10 +145,10 @@ if {$mode eq "shift"} {
     set_output_delay {*}$phase0 -max 1000 [get_ports scan_out*]
     set_output_delay {*}$phase0 -min 0 [get_ports scan_out*]
 } else {
-    set_input_delay {*}$core -max 400 [get_ports scan_in*]
-    set_input_delay {*}$core -min 0 [get_ports scan_in*]
-    set_output_delay {*}$core -max 400 [get_ports scan_out*]
-    set_output_delay {*}$core -min 0 [get_ports scan_out*]
+    set_input_delay {*}$ports_clock -max 400 [get_ports scan_in*]
+    set_input_delay {*}$ports_clock -min 0 [get_ports scan_in*]
+    set_output_delay {*}$ports_clock -max 400 [get_ports scan_out*]
+    set_output_delay {*}$ports_clock -min 0 [get_ports scan_out*]
 }
 
 # Registered scan enable in the test modes
@@ -182,11 +189,10 @@ if {$mode in {func mbist}} {
     # pulse. The tester holds trst_n low in the test modes (Hermit-PPU interface, section Scan), so
     # the TAP stays in Test-Logic-Reset and its asynchronous reset has no recovery or removal
     # check there.
-    set phase0 [at_mean_arrival [expr {$mode eq "shift" ? "shift_clk0" : "capture_clk0"}]]
-    set_input_delay {*}$phase0 -max 400 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi}]
-    set_input_delay {*}$phase0 -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi}]
-    set_output_delay {*}$phase0 -max 400 [get_ports {csr_ack csr_rdata* tdo}]
-    set_output_delay {*}$phase0 -min 0 [get_ports {csr_ack csr_rdata* tdo}]
+    set_input_delay {*}$ports_clock -max 400 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi}]
+    set_input_delay {*}$ports_clock -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata* tms tdi}]
+    set_output_delay {*}$ports_clock -max 400 [get_ports {csr_ack csr_rdata* tdo}]
+    set_output_delay {*}$ports_clock -min 0 [get_ports {csr_ack csr_rdata* tdo}]
     set_case_analysis 0 [get_ports trst_n]
 }
 

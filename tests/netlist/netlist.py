@@ -548,8 +548,9 @@ def clock_source(graph, net):
         match = re.search(r"u_phase_gate(\d)", name)
         if cell.startswith("ICG") and match:
             return f"phase {match.group(1)}{suffix}"
-        # A test clock mux passes B1 while test_mode is high
-        if cell.startswith("AO22") and pins.get("B2") == ["test_mode"]:
+        # A test clock mux passes B1 while test_mode is high; the layout buffers test_mode on its way
+        select = pins.get("B2")
+        if cell.startswith("AO22") and select and graph.root(select[0]) == ("port", "test_mode", 0):
             net = pins["B1"][0]
             continue
         return f"cell {name}{suffix}"
