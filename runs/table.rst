@@ -160,3 +160,25 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 9 router markers, 6 deck markers
      - 15,034
      - 99,177
+   * - partition_rebuild_1
+     - 964ebda
+     - camera_partition
+     - routed, ECO, GDS, sign-off run (PASS)
+     - +5.7
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0
+     - 6,054
+     - 37,105 synthesized
+   * - top_route_3
+     - 3b30e20
+     - hermit_ppu
+     - routed, ECO, GDS, sign-off run ``top_signoff_2``
+     - +12.7 in func; -224.6 in capture (one output group)
+     - see run
+     - -130.7 in func at SS; -204.0 in shift at SS
+     - 0
+     - 0 router markers, 0 deck markers
+     - 14,963
+     - 98,598
