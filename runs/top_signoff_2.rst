@@ -116,3 +116,24 @@ Slew
 108 pins over 0.32 ns at SS, worst 0.415 ns: placement and port buffers on scan and data nets,
 over the limit only with the routed parasitics. The ECO stage repairs hold and setup on the routed
 extraction but not slew; it should run repair_design too.
+
+``top_timing_2`` ended ``SIGNOFF PARTIAL``: slack and clocks open (the figures above), sdc,
+constrained and exceptions pass with the new constraints.
+
+Checks of the project's own on the same layout
+----------------------------------------------
+
+- ``make check-physical-top``: 7 passed (see runs/top_route_3.rst). ``make check-shift-clocks``:
+  passes, group 0 skew 60.1 ps at SS, closest groups 913.8 ps apart at SS and 952.2 ps at FF.
+- ``make netlist-sim``: scan shift, capture from every counter phase and the reset simulation pass
+  on both final netlists, after the chain tracer learned to follow the buffered ``test_mode`` to the
+  TAP's clock mux (the first attempt stopped there: 283 flops "on the wrong clock").
+- ``make activity``: painting written (191.35 mW at the top); the shift run fails its own window
+  check (956,000 ps in the window against 952,000 ps for 238 rounds), not yet diagnosed.
+- ``make check-ir-partition check-ir-top``: pass. Painting is the worse workload: partition 0.652%
+  on VDD and 0.566% on VSS at 1.25 times; top 1.702% and 1.300% against its 2.00% share; rails
+  2.355% and 1.866% against 3%. The shift figures rest on the SAIF of the failed run above.
+- ``make check-flat-timing``: fails. Func and mbist: setup +12.7 ps, hold +9.0 ps at SS and
+  -33.6 ps at FF; shift and capture: hold -137.8 ps at SS and -97.0 ps at FF, with 9 unconstrained
+  endpoints. The session names the gate clocks as the flow does, so its func figures carry the same
+  lost source latency and miss the -130.7 ps that sign-off reads; they are not evidence.
