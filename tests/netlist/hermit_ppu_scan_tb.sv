@@ -76,6 +76,7 @@ module hermit_ppu_scan_tb;
 
   int entry;
   int rounds;
+  int rounds_done = 0;
   int waited;
   string program_file;
   logic enable_seen;
@@ -127,6 +128,7 @@ module hermit_ppu_scan_tb;
         end
       end
       $display("R %0d %h%h%h%h %b %b", round, slots[0], slots[1], slots[2], slots[3], enable_seen, scan_out);
+      rounds_done = round + 1;
       if (round + 1 < rounds) apply(round + 1);
     end
     $display("DONE");

@@ -126,12 +126,13 @@ def run(options):
         # The window opens once the load is in, so every flop holds random data throughout
         longest = max(len(chain) for chain in chains)
         window_start = 3 * longest
+        opened = first + window_start
         folder = out / "activity"
         raw = folder / "raw.saif"
         executable, seconds = activity_build(design, folder, probes)
         print(f"{level}: verilator build with activity {seconds:.0f} s" + (" (reused)" if seconds == 0 else ""))
         raw.unlink(missing_ok=True)
-        plusargs += [f"+activity_file={raw}", f"+activity_shifts={window_start}"]
+        plusargs += [f"+activity_file={raw}", f"+activity_rounds={opened}"]
         text, seconds = activity.simulate(executable, plusargs, out / "scan_sim.log")
     else:
         build = netlist.build_simulation(design, f"{level}_scan_tb.sv", out, simulator, probes)
@@ -206,14 +207,33 @@ def run(options):
               f"first flop, all arrived at scan_out")
 
     if options.activity:
-        window = activity.window(text)
-        rounds = len(shifts) - window_start
-        length, nets, instances = activity.cut(raw, options.activity, "hermit_ppu_scan_tb", window["start"][0])
-        if length != rounds * 4 * activity.CORE_PERIOD_PS:
-            raise CheckError(f"the activity window holds {length} ps, not the {rounds} rounds after the load")
+        rounds, nets, instances = activity_window(text, raw, options.activity, opened, len(rows), window_start,
+                                                  len(shifts))
         raw.unlink()
         print(f"{level}: activity of the last {rounds} shift rounds, random data in and out, written to "
               f"{options.activity}: {nets} nets of {instances} instances, scope {'/'.join(activity.DESIGN_SCOPE)}")
+
+
+def activity_window(text, raw, target, opened, total_rounds, loaded, total_shifts):
+    """Cuts the activity window, which must run from the end of round opened, with the load in, to the
+    bench's finish at the end of its last round. Returns the rounds, nets and instances written."""
+    window = activity.window(text)
+    if "end" not in window:
+        raise CheckError("the simulation gives no end of the activity window")
+    expected = {"start": ("opens", f"after {opened} rounds, {loaded} shifts"),
+                "end": ("closes", f"after {total_rounds} rounds, {total_shifts} shifts")}
+    for kind, (verb, want) in expected.items():
+        if window[kind][1] != want:
+            raise CheckError(f"the activity window {verb} {window[kind][1]}, not {want}")
+
+    rounds = total_rounds - opened
+    start, end = window["start"][0], window["end"][0]
+    if end - start != rounds * 4 * activity.CORE_PERIOD_PS:
+        raise CheckError(f"the activity window runs from {start} to {end} ps, not the {rounds} rounds after the load")
+    length, nets, instances = activity.cut(raw, target, "hermit_ppu_scan_tb", start, end)
+    if length != rounds * 4 * activity.CORE_PERIOD_PS:
+        raise CheckError(f"the activity window holds {length} ps, not the {rounds} rounds after the load")
+    return rounds, nets, instances
 
 
 def activity_build(design, folder, probes):
