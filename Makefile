@@ -132,24 +132,24 @@ build/$(TOP)/synth.v: build/$(TOP)/synth.stamp ;
 synth-top: build/$(TOP)/synth.v
 
 build/$(TOP)/2_floorplan.odb: build/$(TOP)/synth.v build/$(PARTITION)/views/.done flow/platform.tcl flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_replace.tcl constraints/$(TOP).sdc
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/floorplan.log flow/floorplan_top.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/floorplan.log flow/floorplan_top.tcl
 
 build/$(TOP)/3_place.odb: build/$(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/place.log flow/place.tcl
 place-top: build/$(TOP)/3_place.odb
 
-build/$(TOP)/4_1_tree.odb: build/$(TOP)/3_place.odb flow/cts_top.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_tree.log flow/cts_top.tcl
+build/$(TOP)/4_1_tree.odb: build/$(TOP)/3_place.odb flow/cts_top.tcl constraints/$(TOP).sdc
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=named openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_tree.log flow/cts_top.tcl
 
 build/$(TOP)/4_2_balanced.odb: build/$(TOP)/4_1_tree.odb build/$(PARTITION)/views/.done flow/cts_top_balance.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_balance.log flow/cts_top_balance.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts_balance.log flow/cts_top_balance.tcl
 
 build/$(TOP)/4_cts.odb: build/$(TOP)/4_2_balanced.odb flow/cts_top_repair.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts.log flow/cts_top_repair.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/cts.log flow/cts_top_repair.tcl
 cts-top: build/$(TOP)/4_cts.odb
 
 build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb flow/route.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route.log flow/route.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route.log flow/route.tcl
 
 # The top's router converged to about a dozen violations by its 30th iteration and then spent hours
 # on them (runs/top_route_1.rst): it stops there, and the ECO stage's routing pass takes them on.
@@ -160,7 +160,7 @@ build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl f
 	mkdir -p build/$(TOP)/eco
 	LEVEL=$(TOP) DATABASE=5_route.odb SPEF=build/$(TOP)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract.log flow/extract.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=1 DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
+	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
 
 build/$(TOP)/final.odb: build/$(TOP)/5_eco.odb flow/finish.tcl flow/check_supplies.tcl
 	LEVEL=$(TOP) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl

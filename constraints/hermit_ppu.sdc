@@ -62,15 +62,33 @@ switch $mode {
     }
 }
 
-# Gated core clocks in the flow
-# OpenROAD passes no edge through a clock gate whose enable is held at 1, so in func and mbist
-# the flow (FLOW_GATED_CLOCKS) names each gate's output as a clock of its own. Sign-off reads
-# the file without them and times the gates itself.
+# Clock gates held open in the flow
+# OpenSTA disables a clock gate's CLK to GCLK arc for a rising edge when its enable is held at 1,
+# so in func and mbist core_clk would stop at the four phase gates. The flow's sessions
+# (FLOW_GATED_CLOCKS) therefore do one of two things; sign-off reads the file without either and
+# times the gates itself.
+#   named: each gate's output is a clock of its own. Only the tree builder's step uses this, to
+#          find the gated nets; such a clock starts at its gate with no source latency, so its
+#          arrivals can't be compared with core_clk's (runs/top_signoff_2.rst).
+#   free:  the gates' enables are set to an unknown value, so that core_clk passes the gates as in
+#          sign-off and every arrival counts from the core_clk port.
 if {[info exists ::env(FLOW_GATED_CLOCKS)] && $mode in {func mbist}} {
-    for {set k 0} {$k < 4} {incr k} {
-        create_generated_clock -name core_clk_gate$k -combinational -source [get_ports core_clk] [lindex $phase_gates $k]
-        set_clock_uncertainty -setup 30 [get_clocks core_clk_gate$k]
-        set_clock_uncertainty -hold 8 [get_clocks core_clk_gate$k]
+    switch $::env(FLOW_GATED_CLOCKS) {
+        named {
+            for {set k 0} {$k < 4} {incr k} {
+                create_generated_clock -name core_clk_gate$k -combinational -source [get_ports core_clk] [lindex $phase_gates $k]
+                set_clock_uncertainty -setup 30 [get_clocks core_clk_gate$k]
+                set_clock_uncertainty -hold 8 [get_clocks core_clk_gate$k]
+            }
+        }
+        free {
+            for {set k 0} {$k < 4} {incr k} {
+                set_logic_dc [get_pins u_clock_control.u_phase_gate$k.u_icg/ENA]
+            }
+        }
+        default {
+            error "FLOW_GATED_CLOCKS is named or free, not $::env(FLOW_GATED_CLOCKS)"
+        }
     }
 }
 
@@ -95,8 +113,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 # With the gates named as clocks of their own, core_clk reaches only the clock controller, so the
-# flow takes the spine's mean arrival from gate 0, as sign-off does from core_clk.
-if {[info exists ::env(FLOW_GATED_CLOCKS)] && $mode in {func mbist}} {
+# tree builder's step takes the spine's mean arrival from gate 0.
+if {[info exists ::env(FLOW_GATED_CLOCKS)] && $::env(FLOW_GATED_CLOCKS) eq "named" && $mode in {func mbist}} {
     set core [at_mean_arrival core_clk_gate0]
 }
 

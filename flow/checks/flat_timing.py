@@ -131,7 +131,7 @@ def main():
                           BLOCK_SPEFS=" ".join(f"{block} {spefs[corner][block]}" for block in blocks),
                           REPORT=out / f"{mode}_{corner}.rpt")
             if mode in ("func", "mbist"):
-                values["FLOW_GATED_CLOCKS"] = "1"
+                values["FLOW_GATED_CLOCKS"] = "free"
             try:
                 slack, faults = parse(session.sta(SCRIPT, log, TIMEOUT, **values), log)
             except (session.SessionError, ValueError) as error:

@@ -69,15 +69,15 @@ foreach line [split $annotation "\n"] {
 }
 puts "UNANNOTATED WITH LOADS $loaded WITHOUT LOADS $loadless"
 
-# Port budgets count from the built tree, as at sign-off. OpenSTA passes no edge through a clock
-# gate whose enable is held at 1, so in func and mbist the constraints name each phase gate's
-# output as a clock of its own, as in the flow (FLOW_GATED_CLOCKS, set by the caller).
+# Port budgets count from the built tree, as at sign-off. OpenSTA passes no rising edge through a
+# clock gate whose enable is held at 1, so in func and mbist the caller sets FLOW_GATED_CLOCKS=free
+# and the constraints leave the phase gates' enables unknown, as in the flow.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Endpoints that no clock reaches are untimed, and the slack below leaves them out
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 puts "UNCONSTRAINED CHECKED"
 puts "SETUP [worst_slack -max]"
 puts "HOLD [worst_slack -min]"
