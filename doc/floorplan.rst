@@ -38,7 +38,30 @@ The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX
 
 Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. About 550 ports share each 85 um edge on M5. No port sits within 0.144 um (three tracks) of an M5 power strap, because the router could not reach ports beside the straps' ends without spacing violations. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
 
-One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins. M8 and M9 carry no signals, so the mesh fills them densely: straps of 1.6 um every 5.6 um for each net on both layers. The deck allows no strap wider than 2 um on these layers, and at sign-off's 0.4 ohm a square a mesh with a 25 um pitch dropped 8.5% at the partitions' supply pins, against the top's share of 1.6%.
+One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes, a VSS strap on the left edge and a VDD strap on the right edge of every gap. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins. M8 and M9 carry no signals, so the mesh fills them densely: straps of 1.8 um every 5.6 um for each net on both layers. The deck allows no strap wider than 2 um on these layers and wants 1 um between straps longer than 1 um. At sign-off's 0.4 ohm a square a mesh with a 25 um pitch dropped 8.5% at the partitions' supply pins, against the top's share of 1.6%.
+
+Sign-off's drop analysis draws each partition's current from its M6 pins at the partition's middle column (x = 64.3 um for the western pair and 278.0 um for the eastern pair). Both columns fall inside reserved stripes, so what counts is how far the nearest M7 strap of each net lies from them. With 1.6 um mesh straps and an M7 pair in every other gap that distance was up to 5.2 um of M6, and ``top_signoff_2`` read 2.31% on VDD. The present straps are 0.7 to 2.5 um away. On the placed top of ``top_route_3``, with sign-off's resistances and the bumps as feed points, the flow's own drop analysis gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M7 pair in every other gap, 1.6 um mesh (as routed in ``top_route_3``)
+     - 2.25%
+     - 1.77%
+   * - M7 pair in every gap, 1.6 um mesh
+     - 1.50%
+     - 1.52%
+   * - M7 pair in every gap, 1.8 um mesh
+     - 1.41%
+     - 1.44%
+   * - as above, VDD on the left edge and VSS on the right
+     - 1.55%
+     - 1.49%
+
+Sign-off read 2.31% and 1.91% on the first row's layout, somewhat above these estimates.
 
 Clocks and modes
 ----------------

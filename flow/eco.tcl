@@ -55,6 +55,10 @@ if {$level eq "hermit_ppu"} {
     source flow/clock_leaves.tcl
     set moved_buffers [split_clock_leaves 50.0]
     set existing [lmap inst $existing {expr {$inst in $moved_buffers ? [continue] : $inst}}]
+
+    # Slew on the routed wires. top_signoff_2 read 108 pins over the 0.32 ns limit at SS (up to
+    # 0.415 ns) that the estimates before routing had not shown.
+    repair_design -slew_margin 15 -cap_margin 10
 }
 repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning

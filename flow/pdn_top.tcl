@@ -15,14 +15,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps sit in the free two thirds between the reserved stripes
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 15.36 -offset 4.2
+# M7 straps sit in the free two thirds between the reserved stripes (2.56 um every 7.68 um from
+# x = 1.28 um), one VSS strap on the left edge and one VDD strap on the right edge of every gap,
+# 0.1 um from the stripes. Sign-off's drop analysis draws each partition's current from its M6 pins
+# at the partition's middle (x = 64.3 and 278.0 um). With a pair in every other gap, the M6 path
+# from there to the nearest M7 strap of its net was up to 5.2 um long and carried most of the
+# 16 mV of VDD drop in top_signoff_2. Here the nearest straps are 0.7 to 2.5 um away.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 7.68 -offset 4.212 -nets VSS
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 7.68 -offset 8.588 -nets VDD
 # M8 and M9 carry only supply. Sign-off's resistance for them is 0.401 ohm a square, and the deck
-# allows no strap wider than 2 um, so the mesh is made of many 1.6 um straps: each net covers 1.6
-# of every 5.6 um on both layers (a sheet of about 1.4 ohm a square each way). A 25 um pitch left
-# the drop at the partitions' supply pins at 8.5% (runs/top_signoff_1.rst).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
+# allows no strap wider than 2 um and wants 1 um between straps over 1 um long, so the mesh is made
+# of many 1.8 um straps: each net covers 1.8 of every 5.6 um on both layers (a sheet of about
+# 1.25 ohm a square each way). A 25 um pitch left the drop at the partitions' supply pins at 8.5%
+# (runs/top_signoff_1.rst).
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
