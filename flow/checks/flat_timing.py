@@ -13,6 +13,7 @@ PARTITION = "camera_partition"
 TOP = "hermit_ppu"
 MODES = "func,shift,capture,mbist"
 CORNERS = "SS,FF"
+GATE_ENABLE = re.compile(r"^u_clock_control\.u_phase_gate\d\.u_icg/ENA$")
 TIMEOUT = 3600
 
 # Names by which a sign-off folder's parasitics can be told apart, for each corner
@@ -51,7 +52,7 @@ def without_blocks(path, blocks, target):
     return target
 
 
-def parse(output, log):
+def parse(output, log, gates_free=False):
     session.finished(output, SCRIPT)
     faults = []
     spef_warnings = [line.strip() for line in output.splitlines()
@@ -72,9 +73,18 @@ def parse(output, log):
         faults.append(f"{match.group(1)} unannotated drivers with loads")
     if "UNCONSTRAINED CHECKED" not in [line.strip() for line in output.splitlines()]:
         raise ValueError(f"no check of unconstrained endpoints in {log}")
-    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.", output)
+    # The phase gates' enables are left unknown in func and mbist so that core_clk passes the gates
+    # (FLOW_GATED_CLOCKS=free), which leaves their own gating check without a launching clock. In
+    # those modes test_mode holds them at 1, so only they are left out of the count.
+    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)", output)
     if match and int(match.group(1)):
-        faults.append(f"{match.group(1)} unconstrained endpoints")
+        names = match.group(2).split()
+        if len(names) != int(match.group(1)):
+            raise ValueError(f"{log} names {len(names)} of its {match.group(1)} unconstrained endpoints")
+        if gates_free:
+            names = [name for name in names if not GATE_ENABLE.match(name)]
+        if names:
+            faults.append(f"{len(names)} unconstrained endpoints ({', '.join(names[:3])})")
     slack = {}
     for kind in ("SETUP", "HOLD"):
         match = re.search(rf"^{kind} (\S+)$", output, re.M)
@@ -133,7 +143,7 @@ def main():
             if mode in ("func", "mbist"):
                 values["FLOW_GATED_CLOCKS"] = "free"
             try:
-                slack, faults = parse(session.sta(SCRIPT, log, TIMEOUT, **values), log)
+                slack, faults = parse(session.sta(SCRIPT, log, TIMEOUT, **values), log, "FLOW_GATED_CLOCKS" in values)
             except (session.SessionError, ValueError) as error:
                 figure, passed = f"could not run ({error})", False
             else:
