@@ -40,7 +40,7 @@ Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out
 
 One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes, a VSS strap on the left edge and a VDD strap on the right edge of every gap. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins. M8 and M9 carry no signals, so the mesh fills them densely: straps of 1.8 um every 5.6 um for each net on both layers. The deck allows no strap wider than 2 um on these layers and wants 1 um between straps longer than 1 um. At sign-off's 0.4 ohm a square a mesh with a 25 um pitch dropped 8.5% at the partitions' supply pins, against the top's share of 1.6%.
 
-Sign-off's drop analysis draws each partition's current from its M6 pins at the partition's middle column (x = 64.3 um for the western pair and 278.0 um for the eastern pair). Both columns fall inside reserved stripes, so what counts is how far the nearest M7 strap of each net lies from them. With 1.6 um mesh straps and an M7 pair in every other gap that distance was up to 5.2 um of M6, and ``top_signoff_2`` read 2.31% on VDD. The present straps are 0.7 to 2.5 um away. On the placed top of ``top_route_3``, with sign-off's resistances and the bumps as feed points, the flow's own drop analysis gives:
+Sign-off's drop analysis draws each partition's current from its M6 pins at the partition's middle column (x = 64.3 um for the western pair and 278.0 um for the eastern pair). Both columns fall inside reserved stripes, so what counts is how far the nearest M7 strap of each net lies from them. With 1.6 um mesh straps and an M7 pair in every other gap that distance was up to 5.2 um of M6, and ``top_signoff_2`` read 2.31% on VDD. The present straps are 0.7 to 2.5 um away. We compared grids with the flow's own drop analysis, using sign-off's resistances and the bumps as 16 um feed squares, on the placement of ``top_route_3`` with its grid drawn again for each:
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Sign-off's drop analysis draws each partition's current from its M6 pins at the 
      - 1.55%
      - 1.49%
 
-Sign-off read 2.31% and 1.91% on the first row's layout, somewhat above these estimates.
+The third row is the present grid. On the placement of ``top_route_4``, built with it, the same analysis reads 1.50% and 1.52%, and on the routed ``top_route_3`` it read 2.35% and 1.86% where sign-off read 2.31% and 1.91%.
 
 Clocks and modes
 ----------------
@@ -84,7 +84,7 @@ Signals route on M2 to M6 with global-route capacity reductions of 0.50 on M2, 0
 Top clock tree
 --------------
 
-``core_clk`` enters on the spine's north edge and drives a small tree to the clock controller's twelve flops and the four phase gates. The four phase gates are moved to the middle of the partitions' clock pins before the tree is built, so that the chain from each gate to its partition is about 160 um long. Left where the placer puts them, they once sat 300 um from the northern partitions. Below gate 0 the spine's tree reaches about 16,100 registers through a BUFx12 root and clusters of at most 20 sinks within 40 um, seven to eight levels deep. On the placed top its mean arrival is 303.6 ps at SS (placement estimates, ``top_cts_1``).
+``core_clk`` enters on the spine's north edge and drives a small tree to the clock controller's twelve flops and the four phase gates. The four phase gates are moved to the middle of the partitions' clock pins before the tree is built, so that the chain from each gate to its partition is about 160 um long. Left where the placer puts them, they once sat 300 um from the northern partitions. Below gate 0 the spine's tree reaches about 16,100 registers through a BUFx12 root and clusters of at most 20 sinks within 40 um, seven to eight levels deep. On the placed top its registers' mean arrival is 514.9 ps at SS from the ``core_clk`` port, of which about 215 ps lie ahead of gate 0 (placement estimates, ``top_route_4``).
 
 The tree builder would make the partitions, the three memories and the test clock muxes' phase-0 inputs leaves of the spine's tree, and would balance gates 1 to 3 against gate 0. Those pins are therefore disconnected before the tree is built (``flow/cts_top.tcl``) and hung back afterwards (``flow/cts_top_balance.tcl``):
 
@@ -99,11 +99,14 @@ The tree builder would make the partitions, the three memories and the test cloc
      - the spine's mean less the partition's insertion delay, 131.8 ps (the middle of the clock tree path in its slow view, 120.0 to 143.7 ps)
    * - ``reg_clk`` and ``tck`` muxes' phase-0 inputs
      - gate 0, in the same way
-     - the spine's mean less the branch's own delay from the mux input (125.2 ps and 170.3 ps)
+     - the spine's mean less the branch's own delay from the mux input (107.9 ps and 164.8 ps)
    * - the memories
      - a buffer of their own on the net of the nearest spine leaf
      - as the spine's registers
+   * - the clock controller's registers and the core reset synchronizer
+     - ``core_clk``'s own tree, through repeaters and delay buffers ahead of their branch
+     - the spine's mean less the branch's own delay (94.2 ps)
 
-Delay buffers are added one at a time until the arrival is within 6 ps of the target, so a chain can end up to one buffer late: the partitions' pins arrive at 171.1 to 183.6 ps against 171.8 ps. In shift mode, phase group 0 (spine registers, ``u_camera0`` and the two muxed branches) then spans 61 ps of late arrival at SS, and groups 1 to 3 span under 10 ps each, against the 100 ps that the specification allows.
+Delay buffers are added one at a time until the arrival is within 6 ps of the target, so a chain can end up to one buffer late: the partitions' pins arrive at 382.4 to 394.2 ps against 383.1 ps, and the controller's branch at 425.1 ps against 420.8 ps (``top_route_4``). In shift mode, phase group 0 (spine registers, ``u_camera0`` and the two muxed branches) then spans 61 ps of late arrival at SS, and groups 1 to 3 span under 10 ps each, against the 100 ps that the specification allows.
 
-With the gates named as clocks of their own (``FLOW_GATED_CLOCKS``), ``core_clk`` reaches only the clock controller, so the flow takes the port budgets from the mean arrival of gate 0, which is what sign-off measures from ``core_clk``. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session, and it holds the mux selects rather than ``test_mode``, because ``test_mode`` also holds the gates' test enables at 1 and OpenSTA passes no edge through a gate held open that way.
+OpenSTA disables a clock gate's rising-edge arc when the gate's enable is held at 1, which is what ``test_mode`` at 0 does to the phase gates in func and mbist, so ``core_clk`` would stop at the gates. The flow's sessions therefore leave the four enables unknown (``FLOW_GATED_CLOCKS=free``, ``set_logic_dc``), and ``core_clk`` reaches every register from its port, as in sign-off. Only the tree builder's step names each gate's output as a clock of its own (``FLOW_GATED_CLOCKS=named``), to find the gated nets. Up to ``top_route_3`` every later step used those named clocks too. They started at their gates with no source latency, so the balance stage put the clock controller's branch about 230 ps ahead of the spine, and sign-off read -130.7 ps of hold from the core reset synchronizer into the spine where the flow read +74.6 ps. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session. The ECO stage also holds the scan inputs of partitions 1 to 3 as shift times them. Shift times them on phase k, whose mean arrival sign-off takes at the partition's reset pipe flops at the end of its clock chain, about the partition's insertion delay ahead of its registers.

@@ -4,13 +4,13 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Routed top: four partitions around the spine, with the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run on the rebuilt layout ends in SIGNOFF PASS (`partition_rebuild_1`). The top's second layout is routed to 0 violations and streamed to GDS (`top_route_3`), and its second whole sign-off run ends in SIGNOFF FAIL (`top_signoff_2`, runs/top_signoff_2.rst): 20 checks pass, gatesim, routing, DRC and LVS pass on their own items, and IR, slack, clocks and electrical stay open in `signoff/pending`, each with its cause. The timing misses share one cause found in this run: the flow's gate clocks start with no source latency, so the clock controller's branch was balanced about 230 ps early.
+**The design is not signed off.** The partition is signed off: its whole sign-off run on the rebuilt layout ends in SIGNOFF PASS (`partition_rebuild_1`), and its ECO stage, run again with the present scripts, gives the same DEF line for line. The top's last whole sign-off run is `top_signoff_2` on its second layout (runs/top_signoff_2.rst), which ends in SIGNOFF FAIL: 20 checks pass, and IR, slack, clocks and electrical stay open in `signoff/pending`, each with its cause. The timing misses came from the flow's gate clocks, which started with no source latency, so the clock controller's branch was balanced about 230 ps early. The flow now times `core_clk` through the gates, the grid has an M7 pair in every gap, and the ECO stage repairs slew. A third top layout with these fixes (`top_route_4`, runs/top_route_4.rst) is routed, and its ECO stage had not finished when these records were written, so no sign-off figure of it exists yet.
 
 RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
 
 ## Targets and results
 
-Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda). Top layout figures come from `top_route_3` and its sign-off run `top_signoff_2` (RTL of 61fde85, layout scripts of 3b30e20, configuration of b45f9e8); `top_timing_2` is a second run of the timing checks on the same layout with the constraints of 0d32a74. The project's own checks ran on that layout with the scripts of 0d32a74. Bench figures come from `top_signoff_2`.
+Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda). Top layout figures come from `top_route_3` and its sign-off run `top_signoff_2` (RTL of 61fde85, layout scripts of 3b30e20, configuration of b45f9e8); `top_timing_2` is a second run of the timing checks on the same layout with the constraints of 0d32a74. The project's own checks ran on that layout with the scripts of 0d32a74. Bench figures come from `top_signoff_2`. The third layout (`top_route_4`, scripts of b1fcbb5 from its ECO stage on and of 5045cdc before) has no sign-off figures yet, and its flow figures are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 after the bench change of this session (3 survivors listed in runs/partition_rebuild_1.rst); top passes (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_2` |
 | coverage | 90% of lines and branches | passes at both levels | same |
 | scan shift, capture and reset simulations | pass on the final netlist | all pass on both levels' final netlists | `make netlist-sim` and `make scan-sim capture-sim` on `top_route_3` |
-| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top fails (func hold -33.6 ps at FF, shift hold -137.8 ps at SS), and its func figures are not trustworthy (see Open items) | `make check-flat-timing-partition`, `make check-flat-timing` on `top_signoff_2` |
+| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top fails on the second layout's netlists with the gates timed from `core_clk` as in sign-off (func hold -130.7 ps at SS, -90.2 ps at FF; shift hold -137.8 ps at SS with 9 unconstrained endpoints) | `make check-flat-timing-partition`; `flow/checks/flat_timing.py --modes func,shift` on `top_signoff_2` with the script of 24239b4, its logs parsed again by that of 64f4b1a |
 
 ## Layout of the repository
 
@@ -72,7 +72,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
 
-CI in a fresh clone of 0d32a74 (the constraints, scripts and bench of the second top layout's records) passed all 12 steps in about 39 minutes, run beside other jobs with `THREADS=4 SIGNOFF_JOBS=4`; that of 360e443 passed in about 49. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine and passed (4 of 4).
+CI in a fresh clone of 5045cdc (the constraints, grid and scripts of the third top layout up to its ECO stage) passed all 12 steps in about 38 minutes, run beside the third layout's detailed route with `THREADS=4 SIGNOFF_JOBS=3`. Later commits change the ECO stage, the flat timing script and the records, none of which CI runs. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
@@ -80,11 +80,12 @@ CI in a fresh clone of 0d32a74 (the constraints, scripts and bench of the second
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_2.rst gives each its cause. In short:
 
-- The flow's gate clocks (`FLOW_GATED_CLOCKS`, which OpenSTA needs because it passes no edge through a clock gate whose enable is held at 1) start at the gates with no source latency. The tree's balance stage therefore put the clock controller's branch and the core reset synchronizer about 230 ps ahead of the spine, and the ECO stage's hold repair saw nothing. This causes the func hold miss (-130.7 ps), the scan enable hold in the test modes (-137.8 ps) and the port skew at `scan_phase` (231.8 ps). The next layout needs the gate clocks' source latency taken from the tree and the branch target measured from `core_clk`.
-- The project's flat timing script uses the same gate clocks, so its top func and mbist results (setup +12.7 ps, hold +9.0 ps at SS) miss that hold failure. Its PASS lines for the top are not evidence, and `flat_timing` stays pending.
-- IR drop at the top is 2.31% against 1.6%. The worst point is where a partition's power is drawn, so the M7 straps over the partitions and their vias to the M6 pins are next: an M7 pair in every gap between the reserved stripes.
-- Slew: 108 pins over 0.32 ns with routed parasitics. The ECO stage should run repair_design as well.
-- The shift workload's activity run (`make activity-shift`) fails its own window check on the second layout (956,000 ps in the window against 952,000 ps for 238 rounds), not yet diagnosed. The project's IR script passes at both levels with painting as the worse workload, but its shift figures rest on the SAIF of that failed run. The scan shift and capture simulations themselves pass on the same netlist.
+- The flow's gate clocks (`FLOW_GATED_CLOCKS`) started at the gates with no source latency, so on the second layout the balance stage put the clock controller's branch and the core reset synchronizer about 230 ps ahead of the spine. This caused the func hold miss (-130.7 ps), the scan enable hold in the test modes (-137.8 ps) and the port skew at `scan_phase` (231.8 ps) in `top_signoff_2`. OpenSTA disables a gate's rising-edge arc when its enable is held at 1, so the flow's sessions now leave the enables unknown instead, and `core_clk` reaches every register from its port. On the second layout the flow's session and the flat timing script now read sign-off's -130.7 ps. On the third layout the branch sits at the spine's mean. Its placement estimates read func hold +16.5 ps, and capture hold +35.8 ps at SS and +10.9 ps at FF with one corner loaded. Shift hold read -44.9 ps at the scan inputs of partitions 1 to 3, because shift times them on the partition's phase clock, whose mean sign-off takes at the partition's reset pipe flops, 130 ps ahead of the partition's registers. The ECO stage now holds those inputs as shift does. None of this is confirmed by sign-off yet.
+- The flat timing script fails on the second layout's netlists, now on the same func hold as sign-off. Its port budgets count the partitions' registers into each clock's mean, which sign-off leaves out, so its port paths are timed against a later reference (func setup -10.0 ps from `radar_tvalid`). In shift it finds 9 unconstrained endpoints at reset pipe and skid reset flops that are not yet explained.
+- IR drop at the top was 2.31% against 1.6%. Sign-off draws each partition's current at the partition's middle column, where the nearest M7 strap was 2.5 to 5.2 um of M6 away. The third layout has an M7 pair in every gap and 1.8 um mesh straps, and the flow's own analysis with sign-off's resistances reads 1.50% on VDD and 1.52% on VSS on its placement. Sign-off read VSS 3% above that analysis on the second layout, so VSS may still sit near the limit.
+- Slew: 108 pins over 0.32 ns on the second layout's routed parasitics. The ECO stage now runs repair_design on the routed wires (87 cells resized and 157 buffers on the third layout).
+- The third layout's ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells, so its detailed route started again from 29,502 violations and had not converged when these records were written. Its detailed route had left 2 violations at the 30-iteration cap, at the `core_clk` port on the die's north edge, against the pins of `core_rst_n` and `feat1_data[31]`.
+- The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. It has not yet run on the third layout, so the IR script's shift figures still rest on the SAIF of the failed run. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
 - The painting activity for the top's own nets comes from a generated toggle monitor, because Verilator stops with an internal error (V3Localize) when it traces the top together with the bench; the partitions' activity comes from Verilator's own trace.
