@@ -30,7 +30,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 60.1 ps at SS, closest groups 913.8 ps apart at SS | `make check-shift-clocks` on `top_route_3` |
 | clock slew at TT, port skew | 60 ps; 50 ps | clock slew passes; port skew 231.8 ps at `scan_phase` (miss) | `top_signoff_2` |
 | signal slew at SS | 0.32 ns | 108 pins over, worst 0.415 ns (miss) | `top_signoff_2` |
-| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 2.31% on VDD and 1.91% on VSS (miss; 8.51% on the first layout). The project's script at 1.25 times painting, the worse workload: partition 0.652% and 0.566%, top 1.702% and 1.300%, rails 2.355% and 1.866% (passes; its shift activity failed its own window check, see Open items) | `partition_rebuild_1`, `top_signoff_2`, `make check-ir-partition check-ir-top` on `top_route_3` |
+| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 2.31% on VDD and 1.91% on VSS (miss; 8.51% on the first layout). The project's script at 1.25 times painting, the worse workload: partition 0.652% and 0.566%, top 1.702% and 1.300%, rails 2.355% and 1.866% (passes, also with the shift activity of the fixed window check) | `partition_rebuild_1`, `top_signoff_2`, `make check-ir-partition check-ir-top` on `top_route_3` |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules) | `partition_rebuild_1`, `top_signoff_2` |
 | clock-domain crossings | every crossing listed with its scheme | passes at both levels | same |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 after the bench change of this session (3 survivors listed in runs/partition_rebuild_1.rst); top passes (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_2` |
