@@ -21,7 +21,6 @@ set_propagated_clock [all_clocks]
 # Mode pins free, as in the clock tree and routing stages
 source flow/modes.tcl
 free_mode_pins
-hold_scan_inputs_as_in_shift
 
 proc report_slack {file} {
     report_wns -digits 3 > $file
@@ -210,7 +209,6 @@ write_db $build/5_eco.odb
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 free_mode_pins
-hold_scan_inputs_as_in_shift
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/eco.spef
 foreach corner [dict keys $corner_tags] {
