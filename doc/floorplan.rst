@@ -109,4 +109,4 @@ The tree builder would make the partitions, the three memories and the test cloc
 
 Delay buffers are added one at a time until the arrival is within 6 ps of the target, so a chain can end up to one buffer late: the partitions' pins arrive at 382.4 to 394.2 ps against 383.1 ps, and the controller's branch at 425.1 ps against 420.8 ps (``top_route_4``). In shift mode, phase group 0 (spine registers, ``u_camera0`` and the two muxed branches) then spans 61 ps of late arrival at SS, and groups 1 to 3 span under 10 ps each, against the 100 ps that the specification allows.
 
-OpenSTA disables a clock gate's rising-edge arc when the gate's enable is held at 1, which is what ``test_mode`` at 0 does to the phase gates in func and mbist, so ``core_clk`` would stop at the gates. The flow's sessions therefore leave the four enables unknown (``FLOW_GATED_CLOCKS=free``, ``set_logic_dc``), and ``core_clk`` reaches every register from its port, as in sign-off. Only the tree builder's step names each gate's output as a clock of its own (``FLOW_GATED_CLOCKS=named``), to find the gated nets. Up to ``top_route_3`` every later step used those named clocks too. They started at their gates with no source latency, so the balance stage put the clock controller's branch about 230 ps ahead of the spine, and sign-off read -130.7 ps of hold from the core reset synchronizer into the spine where the flow read +74.6 ps. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session. The ECO stage also holds the scan inputs of partitions 1 to 3 as shift times them. Shift times them on phase k, whose mean arrival sign-off takes at the partition's reset pipe flops at the end of its clock chain, about the partition's insertion delay ahead of its registers.
+OpenSTA disables a clock gate's rising-edge arc when the gate's enable is held at 1, which is what ``test_mode`` at 0 does to the phase gates in func and mbist, so ``core_clk`` would stop at the gates. The flow's sessions therefore leave the four enables unknown (``FLOW_GATED_CLOCKS=free``, ``set_logic_dc``), and ``core_clk`` reaches every register from its port, as in sign-off. Only the tree builder's step names each gate's output as a clock of its own (``FLOW_GATED_CLOCKS=named``), to find the gated nets. Up to ``top_route_3`` every later step used those named clocks too. They started at their gates with no source latency, so the balance stage put the clock controller's branch about 230 ps ahead of the spine, and sign-off read -130.7 ps of hold from the core reset synchronizer into the spine where the flow read +74.6 ps. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session. Neither pass sees the scan inputs of partitions 1 to 3 as shift times them. Shift times them on phase k, whose mean arrival sign-off takes at the partition's reset pipe flops at the end of its clock chain, about the partition's insertion delay (130 ps) ahead of its registers, so on ``top_route_4`` they missed shift hold by up to 44.9 ps at SS by placement estimate.

@@ -13,8 +13,9 @@ Against ``top_route_3`` three things changed:
 - The grid has an M7 VSS and VDD strap in every gap between the reserved stripes, at its edges,
   and 1.8 um M8 and M9 straps (commit 5045cdc). The reasons and the estimates are in the floorplan
   document.
-- The ECO stage runs repair_design on the routed wires, and holds the scan inputs of partitions 1
-  to 3 in func as shift times them (commit b1fcbb5, from the ECO stage on).
+- The ECO stage runs repair_design on the routed wires. Its first attempt also held the scan inputs
+  of partitions 1 to 3 in func as shift times them (commit b1fcbb5), and that was taken out again
+  for the second attempt (commit 06682be).
 
 The partition's ECO stage was also run again in a scratch folder with the present ``flow/eco.tcl``
 from its routed database of ``partition_rebuild_1``. Its DEF equals the signed-off one line for
@@ -88,35 +89,38 @@ The shift misses are all at the scan inputs of partitions 1 to 3. Shift times th
 phase k, and sign-off takes phase k's mean arrival at the partition's two reset pipe flops, which
 hang at the end of the partition's clock chain, about the partition's insertion delay ahead of its
 registers. Func times the same inputs on the spine's mean, 130 ps later, so no func repair saw them.
-The ECO stage now adds the shift budget in func as a second minimum input delay on the same flop
-(``hold_scan_inputs_as_in_shift`` in ``flow/modes.tcl``). That session loses the clock
-reconvergence credit on the reference pin (0 ps against 26 ps in shift), so it repairs about 26 ps
-more than shift needs.
+The first ECO attempt added the shift budget in func as a second minimum input delay on the same
+flop. That session lost the clock reconvergence credit on the reference pin (0 ps against 26 ps in
+shift), so it repaired about 26 ps more than shift needs.
 
 ECO stage
 ---------
 
-The stage split five clock leaves, and repair_design found 246 slew violations on the routed
-parasitics, resized 87 cells and added 157 buffers. Hold repair then inserted 753 buffers for 134
-endpoints, nearly all of them the scan inputs, and 18 more in the test-mode pass. 1,321 nets changed,
-and the wires of 21,003 more nets within 2 um of new and resized cells were cleared, most of them
-among the scan ports and input buffers at the spine's south edge.
-
+The first attempt (scripts of b1fcbb5) split five clock leaves, and repair_design found 246 slew
+violations on the routed parasitics, resized 87 cells and added 157 buffers. Hold repair then
+inserted 753 buffers for 134 endpoints, nearly all of them the scan inputs, and 18 more in the
+test-mode pass. 1,321 nets changed, and the wires of 21,003 more nets within 2 um of new and resized
+cells were cleared, most of them among the scan ports and input buffers at the spine's south edge.
 The stage's detailed route started again from 29,502 violations, reached 2,197 after one iteration,
 and stopped in the next with::
 
     [ERROR DRT-1231] Pin u_intake.u_view.gen_unit\[7\].single\[5\]$_DFFE_PP_/SI does not have access point
 
-The stage then cleared the wires within 6 um as well (31,635 more nets) and routed again, from
-31,701 violations. That second pass had not converged when this record was written, so the third
-layout has no ECO database, GDS or sign-off run yet.
+The stage then cleared the wires within 6 um as well (31,635 more nets), routed again from 31,701
+violations, and stopped the same way on another scan flop's SI pin in the same unit
+(``u_intake.u_view.gen_unit[6].negative[4]``), 84 minutes after the stage began. No database was
+written.
+
+The second attempt (scripts of 06682be) leaves the scan inputs to a later layout, where the tree
+stage's repair can take them without rerouting. It was running when this record was written.
 
 What failed or went unchecked
 -----------------------------
 
 - No sign-off run on this layout. The last whole run is still ``top_signoff_2``.
-- The 753 hold buffers are a large patch for the ECO stage's router. The scan-input hold belongs
-  in the tree stage's repair, where it costs no rerouting. It was added to the ECO stage only so
-  that this layout still follows from the committed scripts.
+- The shift hold at the scan inputs of partitions 1 to 3 (-44.9 ps at SS by placement estimate) is
+  not repaired by any stage.
+- Why the router lost access to those SI pins was not found. Both were in ``u_intake.u_view``, not
+  beside the new scan-input buffers.
 - The placement-estimate figures above come from scratch sessions and carry no parasitics from
   routing.

@@ -10,7 +10,7 @@ RTL is frozen as of 61fde85. The last RTL change resets the clock controller's s
 
 ## Targets and results
 
-Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda). Top layout figures come from `top_route_3` and its sign-off run `top_signoff_2` (RTL of 61fde85, layout scripts of 3b30e20, configuration of b45f9e8); `top_timing_2` is a second run of the timing checks on the same layout with the constraints of 0d32a74. The project's own checks ran on that layout with the scripts of 0d32a74. Bench figures come from `top_signoff_2`. The third layout (`top_route_4`, scripts of b1fcbb5 from its ECO stage on and of 5045cdc before) has no sign-off figures yet, and its flow figures are in its record.
+Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda). Top layout figures come from `top_route_3` and its sign-off run `top_signoff_2` (RTL of 61fde85, layout scripts of 3b30e20, configuration of b45f9e8); `top_timing_2` is a second run of the timing checks on the same layout with the constraints of 0d32a74. The project's own checks ran on that layout with the scripts of 0d32a74. Bench figures come from `top_signoff_2`. The third layout (`top_route_4`, scripts of 5045cdc up to detailed routing) has no sign-off figures yet, and its flow figures are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,7 +72,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
 
-CI in a fresh clone of 5045cdc (the constraints, grid and scripts of the third top layout up to its ECO stage) passed all 12 steps in about 38 minutes, run beside the third layout's detailed route with `THREADS=4 SIGNOFF_JOBS=3`. Later commits change the ECO stage, the flat timing script and the records, none of which CI runs. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
+CI in a fresh clone of 5045cdc (the constraints, grid and scripts of the third top layout up to its ECO stage) passed all 12 steps in about 38 minutes, run beside the third layout's detailed route with `THREADS=4 SIGNOFF_JOBS=3`. Later commits change the ECO stage, the flat timing script and the records; CI does not run the ECO stage. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
@@ -80,11 +80,11 @@ CI in a fresh clone of 5045cdc (the constraints, grid and scripts of the third t
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_2.rst gives each its cause. In short:
 
-- The flow's gate clocks (`FLOW_GATED_CLOCKS`) started at the gates with no source latency, so on the second layout the balance stage put the clock controller's branch and the core reset synchronizer about 230 ps ahead of the spine. This caused the func hold miss (-130.7 ps), the scan enable hold in the test modes (-137.8 ps) and the port skew at `scan_phase` (231.8 ps) in `top_signoff_2`. OpenSTA disables a gate's rising-edge arc when its enable is held at 1, so the flow's sessions now leave the enables unknown instead, and `core_clk` reaches every register from its port. On the second layout the flow's session and the flat timing script now read sign-off's -130.7 ps. On the third layout the branch sits at the spine's mean. Its placement estimates read func hold +16.5 ps, and capture hold +35.8 ps at SS and +10.9 ps at FF with one corner loaded. Shift hold read -44.9 ps at the scan inputs of partitions 1 to 3, because shift times them on the partition's phase clock, whose mean sign-off takes at the partition's reset pipe flops, 130 ps ahead of the partition's registers. The ECO stage now holds those inputs as shift does. None of this is confirmed by sign-off yet.
+- The flow's gate clocks (`FLOW_GATED_CLOCKS`) started at the gates with no source latency, so on the second layout the balance stage put the clock controller's branch and the core reset synchronizer about 230 ps ahead of the spine. This caused the func hold miss (-130.7 ps), the scan enable hold in the test modes (-137.8 ps) and the port skew at `scan_phase` (231.8 ps) in `top_signoff_2`. OpenSTA disables a gate's rising-edge arc when its enable is held at 1, so the flow's sessions now leave the enables unknown instead, and `core_clk` reaches every register from its port. On the second layout the flow's session and the flat timing script now read sign-off's -130.7 ps. On the third layout the branch sits at the spine's mean. Its placement estimates read func hold +16.5 ps, and capture hold +35.8 ps at SS and +10.9 ps at FF with one corner loaded. Shift hold read -44.9 ps at the scan inputs of partitions 1 to 3, because shift times them on the partition's phase clock, whose mean sign-off takes at the partition's reset pipe flops, 130 ps ahead of the partition's registers. Holding them so in the ECO stage took 753 hold buffers and stopped the stage's router twice (see below), so that repair is taken out again and belongs in the tree stage. None of this is confirmed by sign-off yet.
 - The flat timing script fails on the second layout's netlists, now on the same func hold as sign-off. Its port budgets count the partitions' registers into each clock's mean, which sign-off leaves out, so its port paths are timed against a later reference (func setup -10.0 ps from `radar_tvalid`). In shift it finds 9 unconstrained endpoints at reset pipe and skid reset flops that are not yet explained.
 - IR drop at the top was 2.31% against 1.6%. Sign-off draws each partition's current at the partition's middle column, where the nearest M7 strap was 2.5 to 5.2 um of M6 away. The third layout has an M7 pair in every gap and 1.8 um mesh straps, and the flow's own analysis with sign-off's resistances reads 1.50% on VDD and 1.52% on VSS on its placement. Sign-off read VSS 3% above that analysis on the second layout, so VSS may still sit near the limit.
 - Slew: 108 pins over 0.32 ns on the second layout's routed parasitics. The ECO stage now runs repair_design on the routed wires (87 cells resized and 157 buffers on the third layout).
-- The third layout's ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells, so its detailed route started again from 29,502 violations and had not converged when these records were written. Its detailed route had left 2 violations at the 30-iteration cap, at the `core_clk` port on the die's north edge, against the pins of `core_rst_n` and `feat1_data[31]`.
+- The third layout's first ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells. Its detailed route stopped on DRT-1231 (a scan flop's SI pin without access), and again after clearing within 6 um. The stage without the scan-input hold (06682be) was running when these records were written. The detailed route had left 2 violations at its 30-iteration cap, at the `core_clk` port on the die's north edge, against the pins of `core_rst_n` and `feat1_data[31]`.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
