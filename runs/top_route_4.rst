@@ -120,7 +120,7 @@ What failed or went unchecked
 - No sign-off run on this layout. The last whole run is still ``top_signoff_2``.
 - The shift hold at the scan inputs of partitions 1 to 3 (-44.9 ps at SS by placement estimate) is
   not repaired by any stage.
-- Why the router lost access to those SI pins was not found. Both were in ``u_intake.u_view``, not
-  beside the new scan-input buffers.
+- Why the router lost access to those SI pins was not found. Both were in ``u_intake.u_view``, and
+  how near they lay to the new and resized cells was not checked.
 - The placement-estimate figures above come from scratch sessions and carry no parasitics from
   routing.
