@@ -182,3 +182,14 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 14,963
      - 98,598
+   * - top_route_4
+     - 5045cdc
+     - hermit_ppu
+     - global route (flow's estimates, propagated clocks); detailed route left 2 markers at its cap; ECO not finished, no sign-off run
+     - -4.8
+     - -35.1
+     - +12.0
+     - 0
+     - 2 router markers
+     - not counted
+     - not counted
