@@ -2,9 +2,9 @@
 
 Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes radar points on an AXI4-Stream port, moves each point into the vehicle frame at frame start, projects it into every camera that sees it with the pose of the exposure group it lands in, and returns the bilinear blend of eight INT8 feature channels around the landing point. It is built on ASAP7 for 1,000 MHz at SS (0.63 V, 100 C) as four identical hardened camera partitions (`camera_partition`) around a shared top (`hermit_ppu`), with 47 SRAMs.
 
-![Routed top: four partitions around the spine, with the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
+![Routed top of the second layout (top_route_3): four partitions around the spine, with the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run on the rebuilt layout ends in SIGNOFF PASS (`partition_rebuild_1`), and its ECO stage, run again with the present scripts, gives the same DEF line for line. The top's last whole sign-off run is `top_signoff_2` on its second layout (runs/top_signoff_2.rst), which ends in SIGNOFF FAIL: 20 checks pass, and IR, slack, clocks and electrical stay open in `signoff/pending`, each with its cause. The timing misses came from the flow's gate clocks, which started with no source latency, so the clock controller's branch was balanced about 230 ps early. The flow now times `core_clk` through the gates, the grid has an M7 pair in every gap, and the ECO stage repairs slew. A third top layout with these fixes (`top_route_4`, runs/top_route_4.rst) is routed, and its ECO stage had not finished when these records were written, so no sign-off figure of it exists yet.
+**The design is not signed off.** The partition is signed off: its whole sign-off run on the rebuilt layout ends in SIGNOFF PASS (`partition_rebuild_1`), and its ECO stage, run again with the present scripts, gives the same DEF line for line. The top's last whole sign-off run is `top_signoff_2` on its second layout (runs/top_signoff_2.rst), which ends in SIGNOFF FAIL: 20 checks pass, and IR, slack, clocks and electrical stay open in `signoff/pending`, each with its cause. The timing misses came from the flow's gate clocks, which started with no source latency, so the clock controller's branch was balanced about 230 ps early. The flow now times `core_clk` through the gates, the grid has an M7 pair in every gap, and the ECO stage repairs slew. A third top layout with these fixes (`top_route_4`, runs/top_route_4.rst) is routed to 2 markers at the detailed route's cap. Its first ECO attempt stopped in the router, and the second was still running when these records were written, so no sign-off figure of it exists yet.
 
 RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
 
