@@ -56,6 +56,11 @@ the pins of ``core_rst_n`` and ``feat1_data[31]``::
         srcs: net:core_clk net:core_rst_n
         bbox = (175.2720, 390.6060) - (175.2960, 390.6900) on Layer M5
 
+``core_clk`` carries the tree's non-default rule (``CTS_NDR_0``, double spacing), and its port pin
+sits on the M5 track between those two pins, 0.048 um either side (pins at x = 175.248, 175.296
+and 175.344 um on the routed database). The rule's spacing can't be met there. The next layout
+should keep the tracks beside the ``core_clk`` pin free.
+
 Timing on the routed wires
 --------------------------
 
