@@ -84,7 +84,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_2.r
 - The flat timing script fails on the second layout's netlists, now on the same func hold as sign-off. Its port budgets count the partitions' registers into each clock's mean, which sign-off leaves out, so its port paths are timed against a later reference (func setup -10.0 ps from `radar_tvalid`). In shift it finds 9 unconstrained endpoints at reset pipe and skid reset flops that are not yet explained.
 - IR drop at the top was 2.31% against 1.6%. Sign-off draws each partition's current at the partition's middle column, where the nearest M7 strap was 2.5 to 5.2 um of M6 away. The third layout has an M7 pair in every gap and 1.8 um mesh straps, and the flow's own analysis with sign-off's resistances reads 1.50% on VDD and 1.52% on VSS on its placement. Sign-off read VSS 3% above that analysis on the second layout, so VSS may still sit near the limit.
 - Slew: 108 pins over 0.32 ns on the second layout's routed parasitics. The ECO stage now runs repair_design on the routed wires (87 cells resized and 157 buffers on the third layout).
-- The third layout's first ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells. Its detailed route stopped on DRT-1231 (a scan flop's SI pin without access), and again after clearing within 6 um. The stage without the scan-input hold (06682be) was running when these records were written. The detailed route had left 2 violations at its 30-iteration cap, at the `core_clk` port on the die's north edge, against the pins of `core_rst_n` and `feat1_data[31]`.
+- The third layout's first ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells. Its detailed route stopped on DRT-1231 (a scan flop's SI pin without access), and again after clearing within 6 um. The stage without the scan-input hold (06682be) was running when these records were written. The detailed route had left 2 violations at its 30-iteration cap, at the `core_clk` port on the die's north edge, where the clock's double-spacing rule meets the pins of `core_rst_n` and `feat1_data[31]` one track away.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
