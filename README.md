@@ -72,7 +72,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
 
-CI in a fresh clone of 5045cdc (the constraints, grid and scripts of the third top layout up to its ECO stage) passed all 12 steps in about 38 minutes, run beside the third layout's detailed route with `THREADS=4 SIGNOFF_JOBS=3`. Later commits change the ECO stage, the flat timing script and the records; CI does not run the ECO stage. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
+CI in a fresh clone of 06682be (the last commit that changes code; later ones change only records and documents) passed all 12 steps in about 37 minutes, run beside the third layout's ECO stage with `THREADS=4 SIGNOFF_JOBS=4`. That of 5045cdc passed in about 38. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
