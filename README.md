@@ -81,7 +81,7 @@ CI in a fresh clone of 06682be (the last commit that changes code; later ones ch
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_2.rst gives each its cause. In short:
 
 - The flow's gate clocks (`FLOW_GATED_CLOCKS`) started at the gates with no source latency, so on the second layout the balance stage put the clock controller's branch and the core reset synchronizer about 230 ps ahead of the spine. This caused the func hold miss (-130.7 ps), the scan enable hold in the test modes (-137.8 ps) and the port skew at `scan_phase` (231.8 ps) in `top_signoff_2`. OpenSTA disables a gate's rising-edge arc when its enable is held at 1, so the flow's sessions now leave the enables unknown instead, and `core_clk` reaches every register from its port. On the second layout the flow's session and the flat timing script now read sign-off's -130.7 ps. On the third layout the branch sits at the spine's mean. Its placement estimates read func hold +16.5 ps, and capture hold +35.8 ps at SS and +10.9 ps at FF with one corner loaded. Shift hold read -44.9 ps at the scan inputs of partitions 1 to 3, because shift times them on the partition's phase clock, whose mean sign-off takes at the partition's reset pipe flops, 130 ps ahead of the partition's registers. Holding them so in the ECO stage took 753 hold buffers and stopped the stage's router twice (see below), so that repair is taken out again and belongs in the tree stage. None of this is confirmed by sign-off yet.
-- The flat timing script fails on the second layout's netlists, now on the same func hold as sign-off. Its port budgets count the partitions' registers into each clock's mean, which sign-off leaves out, so its port paths are timed against a later reference (func setup -10.0 ps from `radar_tvalid`). In shift it finds 9 unconstrained endpoints. They are the D pins of the partition reset pipes and the skid and packer reset flops, which in test mode take `core_rst_n` itself through the reset synchronizer's bypass. That port has only the 1,000 ps max-delay bound and no input delay, so OpenSTA times nothing into them.
+- The flat timing script fails on the second layout's netlists, now on the same func hold as sign-off. Its port budgets count the partitions' registers into each clock's mean, which sign-off leaves out, so its port paths are timed against a later reference (func setup -10.0 ps from `radar_tvalid`). In shift it finds 9 unconstrained endpoints. They are the D pins of the partition reset pipes and the skid, packer and unit root reset flops, which in test mode take `core_rst_n` itself through the reset synchronizer's bypass. That port has only the 1,000 ps max-delay bound and no input delay, so OpenSTA times nothing into them.
 - IR drop at the top was 2.31% against 1.6%. Sign-off draws each partition's current at the partition's middle column, where the nearest M7 strap was 2.5 to 5.2 um of M6 away. The third layout has an M7 pair in every gap and 1.8 um mesh straps, and the flow's own analysis with sign-off's resistances reads 1.50% on VDD and 1.52% on VSS on its placement. Sign-off read VSS 3% above that analysis on the second layout, so VSS may still sit near the limit.
 - Slew: 108 pins over 0.32 ns on the second layout's routed parasitics. The ECO stage now runs repair_design on the routed wires (87 cells resized and 157 buffers on the third layout).
 - The third layout's first ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells. Its detailed route stopped on DRT-1231 (a scan flop's SI pin without access), and again after clearing within 6 um. The stage without the scan-input hold (06682be) was running when these records were written. The detailed route had left 2 violations at its 30-iteration cap, at the `core_clk` port on the die's north edge, where the clock's double-spacing rule meets the pins of `core_rst_n` and `feat1_data[31]` one track away.
