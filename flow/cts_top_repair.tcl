@@ -22,6 +22,7 @@ report_checks -path_delay min -group_path_count 20 -digits 3 >> $build/cts_befor
 # Setup and hold in func, with the gated clocks named (FLOW_GATED_CLOCKS)
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+hold_scan_inputs_as_in_shift
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 detailed_placement
 

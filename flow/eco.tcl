@@ -193,10 +193,44 @@ if {$touched > 0 || $left > 0} {
     if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
         lappend args -droute_end_iter $::env(DRT_END_ITER)
     }
-    if {[catch {detailed_route {*}$args} message]} {
-        puts "eco: detailed route stopped ($message); clearing within 6 um and routing again"
-        clear_neighbours 6.0
-        detailed_route {*}$args
+    # The router can stop with DRT-1231 on a pin whose net it had not touched (on the third layout,
+    # scan flop SI pins after an iteration or two, again after clearing 6 um round every change).
+    # The stopped pin's cell then loses the wires of all its nets, and the route starts again.
+    set attempts 3
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$args} message]} {
+            break
+        }
+        # The error's message is only its code; the pin is named in the stage's log
+        set pin ""
+        if {$message eq "DRT-1231" && [file exists $build/eco.log]} {
+            set fh [open $build/eco.log]
+            foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $fh]] {
+                set pin $name
+            }
+            close $fh
+        }
+        if {$attempt >= $attempts || $pin eq ""} {
+            error "eco: detailed route stopped in attempt $attempt: $message"
+        }
+        set inst_name [regsub {/[^/]+$} $pin ""]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst_name [string map {\\ ""} $inst_name]
+            set inst [$block findInst $inst_name]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped at $pin, whose cell $inst_name is not in the database"
+        }
+        set cleared 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: detailed route stopped at $pin (attempt $attempt); wires of $cleared nets of $inst_name cleared, routing again"
     }
     check_antennas -report_file $build/eco/antenna.rpt
     global_connect

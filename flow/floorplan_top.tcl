@@ -154,4 +154,37 @@ foreach net [$block getNets] {
 puts "pins: [expr {[llength $excluded] / 2}] strap ends kept clear"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048 {*}$excluded
 
+# core_clk's wire carries the clock tree's double-spacing rule, and the third layout's router left
+# two spacing markers at its port, whose neighbours sat one track away on each side. The pin is
+# held where it landed, and the other pins are placed again with three tracks clear on each side.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_box [lindex [$clock_pin getBoxes] 0]
+set pin_layer [[$pin_box getTechLayer] getName]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_edge [expr {$pin_y > [ord::microns_to_dbu [expr {$die_height / 2}]] ? "top" : "bottom"}]
+place_pin -pin_name core_clk -layer $pin_layer \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -pin_size [list [ord::dbu_to_microns [expr {[$pin_box xMax] - [$pin_box xMin]}]] [ord::dbu_to_microns [expr {[$pin_box yMax] - [$pin_box yMin]}]]]
+set clear "[ord::dbu_to_microns [expr {$pin_x - $keep_out}]]-[ord::dbu_to_microns [expr {$pin_x + $keep_out}]]"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.048 {*}$excluded -exclude $pin_edge:$clear
+set nearest ""
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq "core_clk"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)}]
+            if {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) < $edge_band && ($nearest eq "" || $gap < $nearest)} {
+                set nearest $gap
+            }
+        }
+    }
+}
+puts "pins: core_clk on $pin_layer at $pin_edge x [ord::dbu_to_microns $pin_x], nearest other pin [ord::dbu_to_microns $nearest] um away"
+if {$nearest < $keep_out} {
+    error "a pin lies within [ord::dbu_to_microns $keep_out] um of core_clk"
+}
+
 write_db $build/2_floorplan.odb

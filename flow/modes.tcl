@@ -44,3 +44,39 @@ proc repair_hold_test_mode {margin parasitics} {
     unset_path_exceptions -hold -to [all_outputs]
     unset_case_analysis [concat $selects $selects_n]
 }
+
+# Scan inputs as shift times them
+# In shift, the inputs of partition k's chains are timed on phase k, whose mean arrival sign-off
+# takes at the partition's reset pipe flops. Those hang at the end of the partition's clock chain,
+# about the partition's insertion delay ahead of its registers. Func times the same inputs on the
+# spine's mean, 130 ps later, so func hold repair left them up to 45 ps short in shift. The tree
+# and global-route stages therefore add the shift budget in func as a second minimum input delay
+# on the same flop, ahead of their hold repair. With both corners loaded the session takes no
+# clock reconvergence credit on the reference pin (26 ps in shift's own session), so it repairs
+# that much more than shift needs. The ECO stage leaves these paths alone: repairing them on the
+# routed database took 753 buffers and stopped its router.
+proc hold_scan_inputs_as_in_shift {} {
+    if {$::level ne "hermit_ppu"} {
+        return
+    }
+    set chains [expr {[llength [get_ports scan_in*]] / 4}]
+    set block [ord::get_db_block]
+    for {set k 1} {$k < 4} {incr k} {
+        set reference ""
+        foreach inst [$block getInsts] {
+            if {[regexp "^g_partition_reset\\\\?\\\[$k\\\\?\\\]\\.reset_pipe" [$inst getName]]} {
+                set reference [sta::find_pin [$inst getName]/CLK]
+                break
+            }
+        }
+        if {$reference eq "" || $reference eq "NULL"} {
+            error "no reset pipe flop of partition $k"
+        }
+        set inputs {}
+        for {set j 0} {$j < $chains} {incr j} {
+            lappend inputs [get_ports [format "scan_in\[%d\]" [expr {$chains * $k + $j}]]]
+        }
+        set_input_delay -add -min 0 -clock core_clk -reference_pin $reference $inputs
+        puts "scan inputs of partition $k: [llength $inputs] held from [get_full_name $reference]"
+    }
+}

@@ -31,8 +31,15 @@ estimate_parasitics -global_routing
 report_wns -digits 3 > $build/route_before_repair.rpt
 report_tns -digits 3 >> $build/route_before_repair.rpt
 report_worst_slack -min -digits 3 >> $build/route_before_repair.rpt
-repair_design
+# At the top, the routed wires of the third layout showed 246 slew violations that the estimates
+# had not, so the top repairs with the ECO stage's margins here, ahead of detailed routing
+if {$level eq "hermit_ppu"} {
+    repair_design -slew_margin 15 -cap_margin 10
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100
+hold_scan_inputs_as_in_shift
 repair_timing -hold -hold_margin 12 -max_buffer_percent 25
 
 repair_hold_test_mode 12 -global_routing
