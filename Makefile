@@ -243,7 +243,7 @@ check-ir-top: $(KIT_DIR)/.done
 # Flat timing reads the netlists and parasitics that a whole sign-off run writes under build/signoff
 check-flat-timing: $(KIT_DIR)/.done
 	python3 flow/checks/flat_timing.py --design $(TOP) --level $(TOP)=build/signoff/$(TOP) \
-	  --level $(PARTITION)=build/signoff/$(PARTITION) --out $(CHECK_DIR)/flat_timing
+	  --level $(PARTITION)=build/signoff/$(PARTITION) --references --out $(CHECK_DIR)/flat_timing
 
 check-flat-timing-partition: $(KIT_DIR)/.done
 	python3 flow/checks/flat_timing.py --design $(PARTITION) --level $(PARTITION)=build/signoff/$(PARTITION) \

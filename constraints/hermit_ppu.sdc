@@ -111,7 +111,26 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
+# Each port budget counts from the register nearest its clock's mean arrival. Sign-off's mean at
+# the top leaves out the partitions, which are blocks there. The flat timing check
+# (flow/checks/flat_timing.py) links the partitions' netlists too, so it passes the registers
+# that sign-off's own run of the mode and corner chose, one "clock pin" line each, in
+# FLAT_BUDGET_REFERENCES; every other session measures the mean itself.
+proc budget_reference {clock} {
+    if {![info exists ::env(FLAT_BUDGET_REFERENCES)]} {
+        return [at_mean_arrival $clock]
+    }
+    set fh [open $::env(FLAT_BUDGET_REFERENCES)]
+    set lines [split [read $fh] "\n"]
+    close $fh
+    foreach line $lines {
+        if {[llength $line] == 2 && [lindex $line 0] eq $clock} {
+            return [list -clock $clock -reference_pin [get_pins [lindex $line 1]]]
+        }
+    }
+    error "no budget reference for $clock in $::env(FLAT_BUDGET_REFERENCES)"
+}
+set core [budget_reference core_clk]
 # With the gates named as clocks of their own, core_clk reaches only the clock controller, so the
 # tree builder's step takes the spine's mean arrival from gate 0.
 if {[info exists ::env(FLOW_GATED_CLOCKS)] && $::env(FLOW_GATED_CLOCKS) eq "named" && $mode in {func mbist}} {
@@ -122,7 +141,7 @@ if {[info exists ::env(FLOW_GATED_CLOCKS)] && $::env(FLOW_GATED_CLOCKS) eq "name
 # registers run on phase 0, so the tester times the functional ports on phase 0
 set ports_clock $core
 if {$mode in {shift capture}} {
-    set ports_clock [at_mean_arrival [expr {$mode eq "shift" ? "shift_clk0" : "capture_clk0"}]]
+    set ports_clock [budget_reference [expr {$mode eq "shift" ? "shift_clk0" : "capture_clk0"}]]
 }
 
 # Radar intake, 450 ps outside
@@ -155,11 +174,11 @@ if {$mode eq "shift"} {
         for {set j 0} {$j < $chains} {incr j} {
             lappend chain_inputs [get_ports [format "scan_in\[%d\]" [expr {$chains * $k + $j}]]]
         }
-        set phase [at_mean_arrival shift_clk$k]
+        set phase [budget_reference shift_clk$k]
         set_input_delay {*}$phase -max 1000 $chain_inputs
         set_input_delay {*}$phase -min 0 $chain_inputs
     }
-    set phase0 [at_mean_arrival shift_clk0]
+    set phase0 [budget_reference shift_clk0]
     set_output_delay {*}$phase0 -max 1000 [get_ports scan_out*]
     set_output_delay {*}$phase0 -min 0 [get_ports scan_out*]
 } else {
@@ -181,14 +200,14 @@ if {$mode in {shift capture}} {
 
 # Register port, half of the reg_clk period outside
 if {$mode in {func mbist}} {
-    set register [at_mean_arrival reg_clk]
+    set register [budget_reference reg_clk]
     set_input_delay {*}$register -max 2500 [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
     set_input_delay {*}$register -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
     set_output_delay {*}$register -max 2500 [get_ports {csr_ack csr_rdata*}]
     set_output_delay {*}$register -min 0 [get_ports {csr_ack csr_rdata*}]
 
     # TAP: tms and tdi are sampled on the rising edge of tck and tdo changes on the falling edge
-    set test_clock [at_mean_arrival tck]
+    set test_clock [budget_reference tck]
     set_input_delay {*}$test_clock -max 5000 [get_ports {tms tdi}]
     set_input_delay {*}$test_clock -min 0 [get_ports {tms tdi}]
     set_output_delay {*}$test_clock -max 5000 [get_ports tdo]

@@ -214,10 +214,10 @@ def test_ir_drop_with_unmatched_activity_fails(folder):
 FLAT = CASES / "flat_timing"
 
 
-def flat_timing(folder, modes, top=FLAT / "flat_top", block=FLAT / "flat_block"):
+def flat_timing(folder, modes, top=FLAT / "flat_top", block=FLAT / "flat_block", *extra):
     return run([sys.executable, CHECKS / "flat_timing.py", "--design", "flat_top", "--level", f"flat_top={top}",
                 "--level", f"flat_block={block}", "--sdc", FLAT / "flat_top.sdc", "--modes", modes,
-                "--out", folder / "flat"])
+                "--out", folder / "flat", *extra])
 
 
 @needs(KIT, tool="sta")
@@ -253,6 +253,29 @@ def test_flat_timing_without_parasitics_fails(folder):
     result = flat_timing(folder, "relaxed", block=block)
     assert result.returncode == 1
     assert "no parasitics" in result.stdout
+
+
+def test_flat_timing_references_without_signoff_constraints_fail(folder):
+    # Budget references are asked for, but the design's folder holds no sign-off run
+    result = flat_timing(folder, "relaxed", FLAT / "flat_top", FLAT / "flat_block", "--references")
+    assert result.returncode == 1
+    assert verdicts(result.stdout)["flat timing relaxed SS"] == "FAIL"
+    assert "no sign-off constraints" in result.stdout
+
+
+def test_flat_timing_two_references_for_one_clock_fail(folder):
+    top = folder / "flat_top"
+    shutil.copytree(FLAT / "flat_top", top, dirs_exist_ok=True)
+    for corner in ("SS", "FF"):
+        sdc = top / "timing" / "relaxed" / corner / "effective.sdc"
+        sdc.parent.mkdir(parents=True)
+        sdc.write_text("set_input_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay "
+                       "-reference_pin [get_pins {r1/CLK}] [get_ports {d}]\n"
+                       "set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay "
+                       "-reference_pin [get_pins {r2/CLK}] [get_ports {q}]\n")
+    result = flat_timing(folder, "relaxed", top, FLAT / "flat_block", "--references")
+    assert result.returncode == 1
+    assert "counts clk from both r1/CLK and r2/CLK" in result.stdout
 
 
 # Workload activity: the window cut from a simulator's SAIF, and the IR check on bad activity files

@@ -41,6 +41,33 @@ def netlist(folder):
     return path
 
 
+# A port delay in sign-off's effective constraints, with the register it counts from
+REFERENCE = re.compile(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]")
+
+
+def budget_references(folder, mode, corner, target):
+    """Each clock's budget reference register in sign-off's run of the mode and corner, written as
+    'clock pin' lines for the constraints' FLAT_BUDGET_REFERENCES."""
+    path = Path(folder) / "timing" / mode / corner / "effective.sdc"
+    if not path.is_file():
+        raise ValueError(f"no sign-off constraints {path}")
+    references = {}
+    for line in path.read_text().splitlines():
+        match = REFERENCE.match(line)
+        if match is None:
+            if line.startswith(("set_input_delay", "set_output_delay")) and "-reference_pin" in line:
+                raise ValueError(f"unparsed port delay in {path}: {line[:120]}")
+            continue
+        clock, pin = match.groups()
+        if references.setdefault(clock, pin) != pin:
+            raise ValueError(f"{path} counts {clock} from both {references[clock]} and {pin}")
+    if not references:
+        raise ValueError(f"no port delay with a reference register in {path}")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("".join(f"{clock} {{{pin}}}\n" for clock, pin in sorted(references.items())))
+    return target
+
+
 def without_blocks(path, blocks, target):
     # A top netlist may declare each hardened block as an empty module, which would replace the
     # block's own netlist when read after it
@@ -105,6 +132,9 @@ def main():
     parser.add_argument("--sdc", help="default constraints/DESIGN.sdc")
     parser.add_argument("--modes", default=MODES)
     parser.add_argument("--corners", default=CORNERS)
+    parser.add_argument("--references", action="store_true",
+                        help="count each port budget from the register that the design's sign-off run chose "
+                             "(its timing/MODE/CORNER/effective.sdc) rather than the session's own mean")
     parser.add_argument("--out", default="build/checks/flat_timing")
     options = parser.parse_args()
 
@@ -143,6 +173,9 @@ def main():
             if mode in ("func", "mbist"):
                 values["FLOW_GATED_CLOCKS"] = "free"
             try:
+                if options.references:
+                    values["FLAT_BUDGET_REFERENCES"] = budget_references(
+                        folders[options.design], mode, corner, out / f"{mode}_{corner}.references")
                 slack, faults = parse(session.sta(SCRIPT, log, TIMEOUT, **values), log, "FLOW_GATED_CLOCKS" in values)
             except (session.SessionError, ValueError) as error:
                 figure, passed = f"could not run ({error})", False
