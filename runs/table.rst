@@ -193,3 +193,14 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 2 router markers
      - not counted
      - not counted
+   * - top_route_5
+     - c84337e
+     - hermit_ppu
+     - routed, ECO, GDS, sign-off run ``top_signoff_3``
+     - +12.6 in every mode
+     - 0
+     - -0.9 at FF (one endpoint)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 15,049
+     - 99,655

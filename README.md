@@ -2,20 +2,20 @@
 
 Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes radar points on an AXI4-Stream port, moves each point into the vehicle frame at frame start, projects it into every camera that sees it with the pose of the exposure group it lands in, and returns the bilinear blend of eight INT8 feature channels around the landing point. It is built on ASAP7 for 1,000 MHz at SS (0.63 V, 100 C) as four identical hardened camera partitions (`camera_partition`) around a shared top (`hermit_ppu`), with 47 SRAMs.
 
-![Routed top of the second layout (top_route_3): four partitions around the spine, with the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
+![Routed top of the fourth layout (top_route_5): four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run on the rebuilt layout ends in SIGNOFF PASS (`partition_rebuild_1`), and its ECO stage, run again with the present scripts, gives the same DEF line for line. The top's last whole sign-off run is `top_signoff_2` on its second layout (runs/top_signoff_2.rst), which ends in SIGNOFF FAIL: 20 checks pass, and IR, slack, clocks and electrical stay open in `signoff/pending`, each with its cause. The timing misses came from the flow's gate clocks, which started with no source latency, so the clock controller's branch was balanced about 230 ps early. The flow now times `core_clk` through the gates, the grid has an M7 pair in every gap, and the ECO stage repairs slew. A third top layout with these fixes (`top_route_4`, runs/top_route_4.rst) is routed to 2 markers at the detailed route's cap. Its first ECO attempt stopped in the router, and the second was still running when these records were written, so no sign-off figure of it exists yet.
+**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files in this session, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_3` on its fourth layout (`top_route_5`; runs/top_route_5.rst and runs/top_signoff_3.rst), which ends in SIGNOFF FAIL: 23 checks pass, IR now passes (its pending row is removed, which the run asked for), and crossings fails on one item (`u_register_port.request_level` reaches `scan_out[169]`, listed in `signoff/pending`). Open by their pending rows: size (a limit that misstates what the function needs), slack (one hold endpoint -0.9 ps at FF; setup +12.6 ps), clocks (clock slew 65.2 ps at TT on 20 pins, limit 60) and electrical (7 pins over the 0.32 ns slew limit at SS, worst 0.4456 ns). Figures of this paragraph come from commit 7fed49f's constraints and c84337e's layout scripts.
 
 RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
 
 ## Targets and results
 
-Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda). Top layout figures come from `top_route_3` and its sign-off run `top_signoff_2` (RTL of 61fde85, layout scripts of 3b30e20, configuration of b45f9e8); `top_timing_2` is a second run of the timing checks on the same layout with the constraints of 0d32a74. The project's own checks ran on that layout with the scripts of 0d32a74. Bench figures come from `top_signoff_2`. The third layout (`top_route_4`, scripts of 5045cdc up to detailed routing) has no sign-off figures yet, and its flow figures are in its record.
+Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda). Top layout figures come from `top_route_3` and its sign-off run `top_signoff_2` (RTL of 61fde85, layout scripts of 3b30e20, configuration of b45f9e8); `top_timing_2` is a second run of the timing checks on the same layout with the constraints of 0d32a74. The project's own checks ran on that layout with the scripts of 0d32a74. Bench figures come from `top_signoff_2`. The third layout (`top_route_4`, scripts of 5045cdc up to detailed routing) has no sign-off figures yet, and its flow figures are in its record. Where a row names `top_route_5` or `top_signoff_3`, the figure comes from the fourth layout (RTL of 61fde85, layout scripts of c84337e, constraints of 7fed49f) and replaces the earlier one.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top func +12.7 ps, shift and capture registers +163.2 ps; capture `scan_out` output setup -224.6 ps and shift `feat2_ready` -25.9 ps against `core_clk`'s early registers (miss; met on phase 0 in `top_timing_2`) | `partition_rebuild_1`, `top_signoff_2` |
-| hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top func -130.7 ps at SS (11 endpoints) and -90.2 ps at FF (57) from the core reset synchronizer into the spine; shift and capture -204 ps at ports (miss), -137.8 ps from the scan enable to SE pins with phase 0 port budgets (`top_timing_2`) | same |
+| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top +12.6 ps in every mode | `partition_rebuild_1`, `top_signoff_3` |
+| hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top -0.9 ps at FF at one spine scan path (`geometry[437]` to `geometry[469]`/SI) in every mode (miss) | `partition_rebuild_1`, `top_signoff_3` |
 | paint latency, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | `top_signoff_2` bench `workload` |
 | cycles a point per camera, two passes | at most 6.0 | 6.000 | bench `two_pass`, runs/bench_rate.rst |
 | cycles a point per camera, three passes | at most 9.0 | 9.000 | bench `three_pass` |
@@ -23,20 +23,20 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | partition cells | 48,000 planned (24,000 estimated) | 37,105 synthesized | `partition_rebuild_1`, `runs/synth_memories.rst` |
 | top cells | 30,000 planned, 45,000 allowed (15,000 estimated) | **88,031** (miss) | `top_signoff_2` |
 | partition utilization at floorplan, aspect | 52%, about 1.5:1 | 51.9%, core 125.93 x 189.00 um (1.501) | floorplan log, `make check-physical-partition` |
-| scan chains | at most 250 flops, within 5% | 176 chains of 234 to 236 flops (0.85%) | `make check-physical-top` on `top_route_3` |
-| SLVT share | at most 25% | partition 0.11%; top 0.02% (15 of 98,598 cells) | same |
-| hold-buffer share of cell area | partition 8%, top 10% | top 1.30% (2,665 cells, 194.3 of 14,963.0 um2) | same |
+| scan chains | at most 250 flops, within 5% | 176 chains of 234 to 236 flops (0.85%) | `make check-physical-top` on `top_route_5` |
+| SLVT share | at most 25% | partition 0.11%; top 0.04% (41 of 99,655 cells) | same |
+| hold-buffer share of cell area | partition 8%, top 10% | top 1.75% (3,621 cells, 264.0 of 15,048.8 um2) | same |
 | channels, M7 reservation | channels at most 12 um; a third of M7 free | widest channel 6.984 um; 33.65% of the M7 tracks free | same |
-| shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 60.1 ps at SS, closest groups 913.8 ps apart at SS | `make check-shift-clocks` on `top_route_3` |
-| clock slew at TT, port skew | 60 ps; 50 ps | clock slew passes; port skew 231.8 ps at `scan_phase` (miss) | `top_signoff_2` |
-| signal slew at SS | 0.32 ns | 108 pins over, worst 0.415 ns (miss) | `top_signoff_2` |
-| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 2.31% on VDD and 1.91% on VSS (miss; 8.51% on the first layout). The project's script at 1.25 times painting, the worse workload: partition 0.652% and 0.566%, top 1.702% and 1.300%, rails 2.355% and 1.866% (passes, also with the shift activity of the fixed window check) | `partition_rebuild_1`, `top_signoff_2`, `make check-ir-partition check-ir-top` on `top_route_3` |
-| DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules) | `partition_rebuild_1`, `top_signoff_2` |
-| clock-domain crossings | every crossing listed with its scheme | passes at both levels | same |
+| shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 60.1 ps at SS, closest groups 913.8 ps apart at SS (second layout; not yet read on the fourth) | `make check-shift-clocks` on `top_route_3` |
+| clock slew at TT, port skew | 60 ps; 50 ps | clock slew 65.2 ps on 20 of 16,647 pins (miss); port skew passes | `top_signoff_3` |
+| signal slew at SS | 0.32 ns | 7 pins over, worst 0.4456 ns (miss) | `top_signoff_3` |
+| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script has not read this layout: the shift activity run failed (see open items); on the second layout it passed with painting the worse workload | `top_signoff_3` |
+| DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules) | `partition_rebuild_1`, `top_signoff_3` |
+| clock-domain crossings | every crossing listed with its scheme | partition passes; top 23 of 24 items, `u_register_port.request_level` reaches `scan_out[169]` (miss) | `partition_rebuild_1`, `top_signoff_3` |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 after the bench change of this session (3 survivors listed in runs/partition_rebuild_1.rst); top passes (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_2` |
 | coverage | 90% of lines and branches | passes at both levels | same |
-| scan shift, capture and reset simulations | pass on the final netlist | all pass on both levels' final netlists | `make netlist-sim` and `make scan-sim capture-sim` on `top_route_3` |
-| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top fails on the second layout's netlists with the gates timed from `core_clk` as in sign-off (func hold -130.7 ps at SS, -90.2 ps at FF; shift hold -137.8 ps at SS with 9 unconstrained endpoints) | `make check-flat-timing-partition`; `flow/checks/flat_timing.py --modes func,shift` on `top_signoff_2` with the script of 24239b4, its logs parsed again by that of 64f4b1a |
+| scan shift, capture and reset simulations | pass on the final netlist | all pass on both levels' final netlists of the second layout; not yet run on the fourth | `make netlist-sim` and `make scan-sim capture-sim` on `top_route_3` |
+| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top func at SS passes on the fourth layout with sign-off's budget references (setup +12.6 ps, hold +7.5 ps); other modes and FF were running at landing | `make check-flat-timing` on `top_signoff_3` |
 
 ## Layout of the repository
 
@@ -78,13 +78,13 @@ CI in a fresh clone of 06682be (the last commit that changes code; later ones ch
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_2.rst gives each its cause. In short:
+Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_3.rst gives each its likely cause. In short:
 
-- The flow's gate clocks (`FLOW_GATED_CLOCKS`) started at the gates with no source latency, so on the second layout the balance stage put the clock controller's branch and the core reset synchronizer about 230 ps ahead of the spine. This caused the func hold miss (-130.7 ps), the scan enable hold in the test modes (-137.8 ps) and the port skew at `scan_phase` (231.8 ps) in `top_signoff_2`. OpenSTA disables a gate's rising-edge arc when its enable is held at 1, so the flow's sessions now leave the enables unknown instead, and `core_clk` reaches every register from its port. On the second layout the flow's session and the flat timing script now read sign-off's -130.7 ps. On the third layout the branch sits at the spine's mean. Its placement estimates read func hold +16.5 ps, and capture hold +35.8 ps at SS and +10.9 ps at FF with one corner loaded. Shift hold read -44.9 ps at the scan inputs of partitions 1 to 3, because shift times them on the partition's phase clock, whose mean sign-off takes at the partition's reset pipe flops, 130 ps ahead of the partition's registers. Holding them so in the ECO stage took 753 hold buffers and stopped the stage's router twice (see below), so that repair is taken out again and belongs in the tree stage. None of this is confirmed by sign-off yet.
-- The flat timing script fails on the second layout's netlists, now on the same func hold as sign-off. Its port budgets count the partitions' registers into each clock's mean, which sign-off leaves out, so its port paths are timed against a later reference (func setup -10.0 ps from `radar_tvalid`). In shift it finds 9 unconstrained endpoints. They are the D pins of the partition reset pipes and the skid, packer and unit root reset flops, which in test mode take `core_rst_n` itself through the reset synchronizer's bypass. That port has only the 1,000 ps max-delay bound and no input delay, so OpenSTA times nothing into them.
-- IR drop at the top was 2.31% against 1.6%. Sign-off draws each partition's current at the partition's middle column, where the nearest M7 strap was 2.5 to 5.2 um of M6 away. The third layout has an M7 pair in every gap and 1.8 um mesh straps, and the flow's own analysis with sign-off's resistances reads 1.50% on VDD and 1.52% on VSS on its placement. Sign-off read VSS 3% above that analysis on the second layout, so VSS may still sit near the limit.
-- Slew: 108 pins over 0.32 ns on the second layout's routed parasitics. The ECO stage now runs repair_design on the routed wires (87 cells resized and 157 buffers on the third layout).
-- The third layout's first ECO stage inserted 753 hold buffers at the scan inputs and cleared the wires of 21,003 nets within 2 um of new and resized cells. Its detailed route stopped on DRT-1231 (a scan flop's SI pin without access), and again after clearing within 6 um. The stage without the scan-input hold (06682be) was running when these records were written. The detailed route had left 2 violations at its 30-iteration cap, at the `core_clk` port on the die's north edge, where the clock's double-spacing rule meets the pins of `core_rst_n` and `feat1_data[31]` one track away.
+- Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF, a spine scan path the ECO stage's 6 ps margin on the flow's own extraction left; 20 clock pins at 65.2 ps of slew at TT (limit 60), where the ECO splits leaves only by distance; 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`). The next ECO round should repair against sign-off's parasitics, one corner a session. The earlier causes (the controller branch balanced 230 ps early, the scan inputs of partitions 1 to 3 short of hold in shift, the IR drop) are gone on this layout.
+- Crossings on the fourth layout: `u_register_port.request_level` reaches `scan_out[169]`. The chains are stitched by location, so the chain that ends there changed with this placement; the stitch script keeps synchronizer first stages off chain ends but not this register. Not yet traced further.
+- The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. The IR script and the shift-clock check have not read this layout (the shift-clock check was still running at landing), and `make netlist-sim` has not run on its netlists.
+- Flat timing with sign-off's budget references (7fed49f) was running at landing on the fourth layout's netlists: func at SS passed with setup +12.6 ps, sign-off's figure, and hold +7.5 ps. The other modes and FF had not finished. On earlier layouts shift showed 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
+- The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping; the retry on DRT-1231 (c84337e) was not exercised.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
