@@ -73,3 +73,20 @@ Likely causes and what the next run changes
   has to keep this register off them too. Not yet traced further.
 - IR: the denser M7 pairs and 1.8 um mesh straps brought both rails under the limit, as the
   flow's own analysis had estimated (1.50% and 1.52% on the placement).
+
+Checks of the project's own on the same layout
+----------------------------------------------
+
+- ``make check-physical-top``: 7 passed. Chains 234 to 236 flops (0.85% apart), hold buffers
+  1.75% of the standard-cell area (3,621 cells), SLVT 0.04%, widest channel 6.984 um, 33.65% of
+  the M7 tracks free.
+- ``make check-shift-clocks``: passes. Group 0 skew 60.8 ps at SS and 34.3 ps at FF; closest
+  groups 916.2 ps apart at SS and 953.1 ps at FF.
+- ``make check-flat-timing`` (with ``--references``): func at SS passes, with setup +12.6 ps
+  (sign-off's figure) and hold +7.5 ps. func at FF fails, with hold -32.9 ps from
+  ``g_partition_reset[1].reset_pipe[1]$_DFF_P_`` into ``u_camera1/reset_n$_DFF_P_``. Sign-off
+  times that boundary path through the partition's timing view and passes it. The other modes were
+  still running at landing.
+- ``make -j2 activity``: painting passed (the top's window of 4,000 cycles). The shift run stopped
+  at once, because both runs write ``build/netlist_sim/cells.v`` through the same temporary file.
+  So the shift SAIF of this layout, the IR script and ``make netlist-sim`` were not run.

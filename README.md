@@ -27,7 +27,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | SLVT share | at most 25% | partition 0.11%; top 0.04% (41 of 99,655 cells) | same |
 | hold-buffer share of cell area | partition 8%, top 10% | top 1.75% (3,621 cells, 264.0 of 15,048.8 um2) | same |
 | channels, M7 reservation | channels at most 12 um; a third of M7 free | widest channel 6.984 um; 33.65% of the M7 tracks free | same |
-| shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 60.1 ps at SS, closest groups 913.8 ps apart at SS (second layout; not yet read on the fourth) | `make check-shift-clocks` on `top_route_3` |
+| shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 60.8 ps at SS and 34.3 ps at FF; closest groups 916.2 ps apart at SS and 953.1 ps at FF (passes) | `make check-shift-clocks` on `top_route_5` |
 | clock slew at TT, port skew | 60 ps; 50 ps | clock slew 65.2 ps on 20 of 16,647 pins (miss); port skew passes | `top_signoff_3` |
 | signal slew at SS | 0.32 ns | 7 pins over, worst 0.4456 ns (miss) | `top_signoff_3` |
 | static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script has not read this layout: the shift activity run failed (see open items); on the second layout it passed with painting the worse workload | `top_signoff_3` |
@@ -36,7 +36,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 after the bench change of this session (3 survivors listed in runs/partition_rebuild_1.rst); top passes (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_2` |
 | coverage | 90% of lines and branches | passes at both levels | same |
 | scan shift, capture and reset simulations | pass on the final netlist | all pass on both levels' final netlists of the second layout; not yet run on the fourth | `make netlist-sim` and `make scan-sim capture-sim` on `top_route_3` |
-| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top func at SS passes on the fourth layout with sign-off's budget references (setup +12.6 ps, hold +7.5 ps); other modes and FF were running at landing | `make check-flat-timing` on `top_signoff_3` |
+| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top on the fourth layout with sign-off's budget references: func at SS passes (setup +12.6 ps, hold +7.5 ps), func at FF fails with hold -32.9 ps from the top's reset pipe of partition 1 into the partition's `reset_n` flop, which sign-off passes through the partition's view (miss); other modes were running at landing | `make check-flat-timing` on `top_signoff_3` |
 
 ## Layout of the repository
 
@@ -82,8 +82,8 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_3.r
 
 - Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF, a spine scan path the ECO stage's 6 ps margin on the flow's own extraction left; 20 clock pins at 65.2 ps of slew at TT (limit 60), where the ECO splits leaves only by distance; 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`). The next ECO round should repair against sign-off's parasitics, one corner a session. The earlier causes (the controller branch balanced 230 ps early, the scan inputs of partitions 1 to 3 short of hold in shift, the IR drop) are gone on this layout.
 - Crossings on the fourth layout: `u_register_port.request_level` reaches `scan_out[169]`. The chains are stitched by location, so the chain that ends there changed with this placement; the stitch script keeps synchronizer first stages off chain ends but not this register. Not yet traced further.
-- The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. The IR script and the shift-clock check have not read this layout (the shift-clock check was still running at landing), and `make netlist-sim` has not run on its netlists.
-- Flat timing with sign-off's budget references (7fed49f) was running at landing on the fourth layout's netlists: func at SS passed with setup +12.6 ps, sign-off's figure, and hold +7.5 ps. The other modes and FF had not finished. On earlier layouts shift showed 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
+- The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. The IR script has not read this layout, and `make netlist-sim` has not run on its netlists.
+- Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: func at SS passed with setup +12.6 ps, sign-off's figure, and hold +7.5 ps; func at FF fails with hold -32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`, a boundary path that sign-off, reading the partition's timing view, passes. The view or the top's hold repair misjudges this path by about 33 ps; not yet traced. The other modes had not finished at landing. On earlier layouts shift showed 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
 - The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping; the retry on DRT-1231 (c84337e) was not exercised.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
