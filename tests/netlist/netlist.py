@@ -266,10 +266,12 @@ def kit_cells():
     BUILD.mkdir(parents=True, exist_ok=True)
     # Cells without a Liberty function (the clock gates, the physical cells) are left out here
     script = "".join(f"read_liberty -ignore_miss_func {s};\n" for s in sources)
-    script += f"write_verilog -noattr {target}.tmp\n"
-    (BUILD / "cells.ys").write_text(script)
-    run(["yosys", "-q", "-l", str(BUILD / "cells.log"), "-s", str(BUILD / "cells.ys")], timeout=600)
-    os.replace(f"{target}.tmp", target)
+    # Two simulations may start together (make -j2 activity), so each writes through files of its own
+    own = f"{os.getpid()}"
+    script += f"write_verilog -noattr {target}.{own}.tmp\n"
+    (BUILD / f"cells.{own}.ys").write_text(script)
+    run(["yosys", "-q", "-l", str(BUILD / f"cells.{own}.log"), "-s", str(BUILD / f"cells.{own}.ys")], timeout=600)
+    os.replace(f"{target}.{own}.tmp", target)
     return target
 
 

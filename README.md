@@ -82,7 +82,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_3.r
 
 - Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF, a spine scan path the ECO stage's 6 ps margin on the flow's own extraction left; 20 clock pins at 65.2 ps of slew at TT (limit 60), where the ECO splits leaves only by distance; 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`). The next ECO round should repair against sign-off's parasitics, one corner a session. The earlier causes (the controller branch balanced 230 ps early, the scan inputs of partitions 1 to 3 short of hold in shift, the IR drop) are gone on this layout.
 - Crossings on the fourth layout: `u_register_port.request_level` reaches `scan_out[169]`. The chains are stitched by location, so the chain that ends there changed with this placement; the stitch script keeps synchronizer first stages off chain ends but not this register. Not yet traced further.
-- The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. The IR script has not read this layout, and `make netlist-sim` has not run on its netlists.
+- The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. Each run now writes through files of its own (two started together gave the same `cells.v` as before); the shift activity has not been made again. The IR script has not read this layout, and `make netlist-sim` has not run on its netlists.
 - Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: func at SS passed with setup +12.6 ps, sign-off's figure, and hold +7.5 ps; func at FF fails with hold -32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`, a boundary path that sign-off, reading the partition's timing view, passes. The view or the top's hold repair misjudges this path by about 33 ps; not yet traced. The other modes had not finished at landing. On earlier layouts shift showed 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
 - The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping; the retry on DRT-1231 (c84337e) was not exercised.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
