@@ -82,11 +82,12 @@ Checks of the project's own on the same layout
   the M7 tracks free.
 - ``make check-shift-clocks``: passes. Group 0 skew 60.8 ps at SS and 34.3 ps at FF; closest
   groups 916.2 ps apart at SS and 953.1 ps at FF.
-- ``make check-flat-timing`` (with ``--references``): func at SS passes, with setup +12.6 ps
-  (sign-off's figure) and hold +7.5 ps. func at FF fails, with hold -32.9 ps from
-  ``g_partition_reset[1].reset_pipe[1]$_DFF_P_`` into ``u_camera1/reset_n$_DFF_P_``. Sign-off
-  times that boundary path through the partition's timing view and passes it. The other modes were
-  still running at landing.
+- ``make check-flat-timing`` (with ``--references``): fails. Setup is met in every mode and corner
+  (func and mbist at SS +12.6 ps, sign-off's figure). Hold at SS: func, mbist and capture +7.5 ps,
+  shift -6.6 ps. Hold at FF: -32.9 ps in every mode, from ``g_partition_reset[1].reset_pipe[1]$_DFF_P_``
+  into ``u_camera1/reset_n$_DFF_P_``, a boundary path that sign-off times through the partition's
+  timing view and passes. Shift and capture find 9 unconstrained endpoints (the reset flops'
+  D pins behind the reset synchronizer's test-mode bypass, as before).
 - ``make -j2 activity``: painting passed (the top's window of 4,000 cycles). The shift run stopped
   at once, because both runs write ``build/netlist_sim/cells.v`` through the same temporary file.
   So the shift SAIF of this layout, the IR script and ``make netlist-sim`` were not run.

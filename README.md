@@ -36,7 +36,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 after the bench change of this session (3 survivors listed in runs/partition_rebuild_1.rst); top passes (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_2` |
 | coverage | 90% of lines and branches | passes at both levels | same |
 | scan shift, capture and reset simulations | pass on the final netlist | all pass on both levels' final netlists of the second layout; not yet run on the fourth | `make netlist-sim` and `make scan-sim capture-sim` on `top_route_3` |
-| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top on the fourth layout with sign-off's budget references: func at SS passes (setup +12.6 ps, hold +7.5 ps), func at FF fails with hold -32.9 ps from the top's reset pipe of partition 1 into the partition's `reset_n` flop, which sign-off passes through the partition's view (miss); other modes were running at landing | `make check-flat-timing` on `top_signoff_3` |
+| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top on the fourth layout with sign-off's budget references: setup met everywhere (+12.6 ps at SS, sign-off's figure); hold -32.9 ps at FF in every mode from the top's reset pipe of partition 1 into the partition's `reset_n` flop, which sign-off passes through the partition's view, and -6.6 ps in shift at SS; 9 unconstrained reset endpoints in shift and capture (miss) | `make check-flat-timing` on `top_signoff_3` |
 
 ## Layout of the repository
 
@@ -83,7 +83,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_3.r
 - Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF, a spine scan path the ECO stage's 6 ps margin on the flow's own extraction left; 20 clock pins at 65.2 ps of slew at TT (limit 60), where the ECO splits leaves only by distance; 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`). The next ECO round should repair against sign-off's parasitics, one corner a session. The earlier causes (the controller branch balanced 230 ps early, the scan inputs of partitions 1 to 3 short of hold in shift, the IR drop) are gone on this layout.
 - Crossings on the fourth layout: `u_register_port.request_level` reaches `scan_out[169]`. The chains are stitched by location, so the chain that ends there changed with this placement; the stitch script keeps synchronizer first stages off chain ends but not this register. Not yet traced further.
 - The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. Each run now writes through files of its own (two started together gave the same `cells.v` as before); the shift activity has not been made again. The IR script has not read this layout, and `make netlist-sim` has not run on its netlists.
-- Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: func at SS passed with setup +12.6 ps, sign-off's figure, and hold +7.5 ps; func at FF fails with hold -32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`, a boundary path that sign-off, reading the partition's timing view, passes. The view or the top's hold repair misjudges this path by about 33 ps; not yet traced. The other modes had not finished at landing. On earlier layouts shift showed 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
+- Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: setup is met in every mode and corner, at SS at sign-off's own +12.6 ps. Hold fails at FF in every mode by 32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`, a boundary path that sign-off, reading the partition's timing view, passes; the view or the top's hold repair misjudges it by about 33 ps, not yet traced. Shift at SS reads -6.6 ps. Shift and capture still find 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
 - The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping; the retry on DRT-1231 (c84337e) was not exercised.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
