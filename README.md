@@ -72,7 +72,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
 
-CI in a fresh clone of 06682be (the last commit that changes code; later ones change only records and documents) passed all 12 steps in about 37 minutes, run beside the third layout's ECO stage with `THREADS=4 SIGNOFF_JOBS=4`. That of 5045cdc passed in about 38. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
+CI in a fresh clone of 7fed49f passed all 12 steps in about 40 minutes, run with `THREADS=4 SIGNOFF_JOBS=4` beside the fourth layout's detailed route. Later commits change records and documents, and one (b6e6d52) gives the netlist simulations' cell-model step files of its own; CI has not run on it; its tests (`make test-netlist`, 9 of 9) passed on this machine after the change. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
