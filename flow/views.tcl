@@ -7,8 +7,14 @@ read_db $build/$database
 set ::env(TIMING_MODEL) 1
 
 if {$database eq "final.odb"} {
-    # Parasitics extracted from the routed wires, with the kit's only rule set
+    # Parasitics extracted from the routed wires, with the kit's only rule set and the platform's
+    # cut resistances. OpenSTA times the session on them only once they are read back: the views
+    # before this read none, so their clock tree paths and arcs came from pin loads alone (the fast
+    # view gave 72 to 83 ps of insertion where the partition's sign-off reads about 110 to 137 ps).
+    set_cut_resistances
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/views/$level.$corner_tag.spef
+    read_spef $build/views/$level.$corner_tag.spef
 
     # Port budgets are measured from the mean clock arrival, so the constraints are read on the
     # extracted tree. The timing model leaves out the SDC's driving cell.
@@ -25,7 +31,7 @@ if {$database eq "final.odb"} {
 if {$corner_tag eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
     if {$database eq "final.odb"} {
-        write_spef $build/views/$level.spef
+        file copy -force $build/views/$level.$corner_tag.spef $build/views/$level.spef
     }
 }
 write_timing_model -library_name ${level}_$corner_tag $build/views/${level}_$corner_tag.lib
