@@ -162,8 +162,17 @@ build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl f
 	  -log build/$(TOP)/extract.log flow/extract.tcl
 	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
 
-build/$(TOP)/final.odb: build/$(TOP)/5_eco.odb flow/finish.tcl flow/check_supplies.tcl
-	LEVEL=$(TOP) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
+# A second ECO round on the first one's routed wires, extracted as sign-off extracts them (cut
+# resistances included) and timed at the typical corner too: hold, slew, clock leaves over 55 ps at
+# the typical corner, and chain ends on synchronisers' registers (top_signoff_3 failed all four)
+build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl
+	mkdir -p build/$(TOP)/eco2
+	LEVEL=$(TOP) DATABASE=5_eco.odb SPEF=build/$(TOP)/eco2/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
+	  -log build/$(TOP)/extract2.log flow/extract.tcl
+	LEVEL=$(TOP) ECO_ROUND=2 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco2.log flow/eco.tcl
+
+build/$(TOP)/final.odb: build/$(TOP)/5_eco2.odb flow/finish.tcl flow/check_supplies.tcl
+	LEVEL=$(TOP) FINISH_INPUT=5_eco2.odb openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
 
 # The top's GDS takes each partition's layout from the partition's own GDS
 build/$(TOP)/final.gds: build/$(TOP)/final.odb build/$(PARTITION)/final.gds flow/stream_gds.py

@@ -1,8 +1,29 @@
 # ECO on the routed database: hold and setup read from extracted parasitics, repaired, and only
 # the touched nets routed again
+#
+# Round 1 (the default) starts from the detailed route. Round 2 (ECO_ROUND=2, at the top) starts
+# from round 1's database and reads parasitics extracted with the platform's cut resistances, as
+# sign-off extracts them, and the typical corner as well. Before its repairs it also moves
+# synchronisers' registers off the chain ends (flow/chain_ends.tcl) and splits the clock leaves
+# whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there).
 source flow/platform.tcl
 
-read_db $build/5_route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+    set eco_input 5_route.odb
+    set eco_output 5_eco.odb
+    set eco_dir $build/eco
+    set eco_log $build/eco.log
+    set left_report $build/route_drc.rpt
+} else {
+    set eco_input 5_eco.odb
+    set eco_output 5_eco$round.odb
+    set eco_dir $build/eco$round
+    set eco_log $build/eco$round.log
+    set left_report $build/eco[expr {$round == 2 ? "" : $round - 1}]/route_drc.rpt
+}
+
+read_db $build/$eco_input
 set_dont_use $dont_use_cells
 set_layer_parasitics
 set block [ord::get_db_block]
@@ -10,9 +31,9 @@ set top_layer [expr {$level eq "camera_partition" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set eco_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
 
-# Parasitics of the routed wires from flow/extract.tcl, the same extraction for both corners
+# Parasitics of the routed wires from flow/extract.tcl, the same extraction for every corner
 foreach corner [dict keys $corner_tags] {
-    read_spef -corner $corner $build/eco/routed.spef
+    read_spef -corner $corner $eco_dir/routed.spef
 }
 
 set ::clock_tree_built 1
@@ -28,14 +49,17 @@ proc report_slack {file} {
     report_worst_slack -min -digits 3 >> $file
     report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
 }
-report_slack $build/eco_before.rpt
+report_slack $eco_dir/before.rpt
+if {$round == 1} {
+    file copy -force $eco_dir/before.rpt $build/eco_before.rpt
+}
 
 # Cells in place stay where they are: only the new and resized cells are legalised
 set existing {}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend existing $inst
+        lappend existing [$inst getName]
     }
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
@@ -54,7 +78,18 @@ global_route -start_incremental
 if {$level eq "hermit_ppu"} {
     source flow/clock_leaves.tcl
     set moved_buffers [split_clock_leaves 50.0]
-    set existing [lmap inst $existing {expr {$inst in $moved_buffers ? [continue] : $inst}}]
+    if {$round >= 2} {
+        source flow/chain_ends.tcl
+        fix_chain_ends
+        foreach name [clock_leaves_over_slew typical 55.0] {
+            set buffer [split_clock_leaf [$block findNet $name] 0]
+            if {$buffer ne ""} {
+                lappend moved_buffers $buffer
+            }
+        }
+    }
+    set moved_names [lmap inst $moved_buffers {$inst getName}]
+    set existing [lmap name $existing {expr {$name in $moved_names ? [continue] : $name}}]
 
     # Slew on the routed wires. top_signoff_2 read 108 pins over the 0.32 ns limit at SS (up to
     # 0.415 ns) that the estimates before routing had not shown.
@@ -64,7 +99,23 @@ repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 repair_hold_test_mode $eco_margin -placement
 
-# A resized cell may now overlap its neighbour, so it is legalised with the new ones
+# Round 2 at the top: scan inputs as shift times them (flow/modes.tcl), last, since the added input
+# delays stay in the session. The session takes no clock reconvergence credit on the reference pin
+# (26 ps in shift's own session at the slow corner, less at the fast one, whose common clock path
+# is shorter), so its margin is negative: it repairs only the inputs that shift itself reads
+# closest to their limit. On the fourth layout
+# sign-off read one such input short, scan_in[145] at -8.2 ps at the typical corner, which the
+# first round (slow and fast corners only) did not time.
+if {$round >= 2 && $level eq "hermit_ppu"} {
+    hold_scan_inputs_as_in_shift
+    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : -15}]
+    puts "eco: scan inputs as in shift, worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before, margin $scan_margin ps"
+    repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 1
+}
+
+# A resized cell may now overlap its neighbour, so it is legalised with the new ones. A cell that
+# the chain-end change removed is gone.
+set existing [lmap name $existing {expr {[set inst [$block findInst $name]] eq "NULL" ? [continue] : $inst}}]
 foreach inst $existing {
     if {[dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
@@ -103,8 +154,8 @@ puts "eco: $touched nets changed"
 # named in them lose their wires too and are drawn again from their guides
 set left_nets [dict create]
 set left 0
-if {[file exists $build/route_drc.rpt]} {
-    set fh [open $build/route_drc.rpt]
+if {[file exists $left_report]} {
+    set fh [open $left_report]
     while {[gets $fh line] >= 0} {
         if {[string match "violation type:*" [string trim $line]]} {
             incr left
@@ -188,8 +239,8 @@ proc clear_neighbours {radius_um} {
 
 if {$touched > 0 || $left > 0} {
     incr touched [clear_neighbours 2.0]
-    global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-    set args [list -output_drc $build/eco/route_drc.rpt -verbose 1]
+    global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+    set args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
     if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
         lappend args -droute_end_iter $::env(DRT_END_ITER)
     }
@@ -203,8 +254,8 @@ if {$touched > 0 || $left > 0} {
         }
         # The error's message is only its code; the pin is named in the stage's log
         set pin ""
-        if {$message eq "DRT-1231" && [file exists $build/eco.log]} {
-            set fh [open $build/eco.log]
+        if {$message eq "DRT-1231" && [file exists $eco_log]} {
+            set fh [open $eco_log]
             foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $fh]] {
                 set pin $name
             }
@@ -232,20 +283,30 @@ if {$touched > 0 || $left > 0} {
         }
         puts "eco: detailed route stopped at $pin (attempt $attempt); wires of $cleared nets of $inst_name cleared, routing again"
     }
-    check_antennas -report_file $build/eco/antenna.rpt
+    check_antennas -report_file $eco_dir/antenna.rpt
     global_connect
 }
 
 report_design_area
-write_db $build/5_eco.odb
+write_db $build/$eco_output
 
 # Slack again on the new wires, extracted after the database is written
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 free_mode_pins
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/eco.spef
-foreach corner [dict keys $corner_tags] {
-    read_spef -corner $corner $build/eco/eco.spef
+if {$round >= 2} {
+    set_cut_resistances
 }
-report_slack $build/eco_after.rpt
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/eco.spef
+foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $eco_dir/eco.spef
+}
+report_slack $eco_dir/after.rpt
+if {$round == 1} {
+    file copy -force $eco_dir/after.rpt $build/eco_after.rpt
+}
+if {$round >= 2 && $level eq "hermit_ppu"} {
+    set over [clock_leaves_over_slew typical 60.0]
+    puts "eco: [llength $over] clock leaves over 60 ps at the typical corner after the round"
+}

@@ -1,7 +1,8 @@
 # Filler cells, supplies and the final database, DEF and netlist
 source flow/platform.tcl
 
-read_db $build/5_eco.odb
+# The last ECO round's database: 5_eco.odb, or at the top the second round's
+read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_eco.odb"}]
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells draw M1 that the router has not seen. Each threshold
