@@ -77,7 +77,10 @@ global_route -start_incremental
 # Clock leaves of the top whose sinks lie far apart are split (flow/clock_leaves.tcl)
 if {$level eq "hermit_ppu"} {
     source flow/clock_leaves.tcl
-    set moved_buffers [split_clock_leaves 50.0]
+    # Round 2 splits by slew only: the first round's splits moved buffers, so that a few upper nets
+    # of the tree (three on the fourth layout) then had a sink more than 50 um from their driver
+    # with no slew to mend, and splitting them again would shift the arrivals below them
+    set moved_buffers [expr {$round == 1 ? [split_clock_leaves 50.0] : {}}]
     if {$round >= 2} {
         source flow/chain_ends.tcl
         fix_chain_ends
