@@ -103,15 +103,14 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 repair_hold_test_mode $eco_margin -placement
 
 # Round 2 at the top: scan inputs as shift times them (flow/modes.tcl), last, since the added input
-# delays stay in the session. The session takes no clock reconvergence credit on the reference pin
-# (26 ps in shift's own session at the slow corner, less at the fast one, whose common clock path
-# is shorter), so its margin is negative: it repairs only the inputs that shift itself reads
-# closest to their limit. On the fourth layout
-# sign-off read one such input short, scan_in[145] at -8.2 ps at the typical corner, which the
-# first round (slow and fast corners only) did not time.
+# delays stay in the session. On the fourth layout with the corrected partition views, sign-off
+# read scan_in[145] at -18.0 ps in shift at FF (-8.2 ps at TT), and this session read -19.0 ps
+# for the worst scan input: it is about as exact as shift's own session here, so these inputs get
+# a small positive margin (not the 26 ps of pessimism that the note in flow/modes.tcl gives, which
+# was read with the earlier partition views).
 if {$round >= 2 && $level eq "hermit_ppu"} {
     hold_scan_inputs_as_in_shift
-    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : -15}]
+    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : 2}]
     puts "eco: scan inputs as in shift, worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before, margin $scan_margin ps"
     repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 1
 }
