@@ -13,13 +13,11 @@ if {$round == 1} {
     set eco_input 5_route.odb
     set eco_output 5_eco.odb
     set eco_dir $build/eco
-    set eco_log $build/eco.log
     set left_report $build/route_drc.rpt
 } else {
     set eco_input 5_eco.odb
     set eco_output 5_eco$round.odb
     set eco_dir $build/eco$round
-    set eco_log $build/eco$round.log
     set left_report $build/eco[expr {$round == 2 ? "" : $round - 1}]/route_drc.rpt
 }
 
@@ -251,18 +249,22 @@ if {$touched > 0 || $left > 0} {
     # The stopped pin's cell then loses the wires of all its nets, and the route starts again.
     set attempts 3
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route {*}$args} message]} {
+        # The error's message is only its code, and the pin is named in the router's output. The
+        # stage's log file is written late (on the fourth layout's second round it did not yet hold
+        # the error when the retry read it), so the output is captured as the router runs.
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
             break
         }
-        # The error's message is only its code; the pin is named in the stage's log
         set pin ""
-        if {$message eq "DRT-1231" && [file exists $eco_log]} {
-            set fh [open $eco_log]
-            foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $fh]] {
+        if {$message eq "DRT-1231"} {
+            foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
                 set pin $name
             }
-            close $fh
         }
+        unset output
         if {$attempt >= $attempts || $pin eq ""} {
             error "eco: detailed route stopped in attempt $attempt: $message"
         }
