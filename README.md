@@ -4,7 +4,9 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Routed top of the fourth layout (top_route_5): four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files in this session, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_3` on its fourth layout (`top_route_5`; runs/top_route_5.rst and runs/top_signoff_3.rst), which ends in SIGNOFF FAIL: 23 checks pass, IR now passes (its pending row is removed, which the run asked for), and crossings fails on one item (`u_register_port.request_level` reaches `scan_out[169]`, listed in `signoff/pending`). Open by their pending rows: size (a limit that misstates what the function needs), slack (one hold endpoint -0.9 ps at FF; setup +12.6 ps), clocks (clock slew 65.2 ps at TT on 20 pins, limit 60) and electrical (7 pins over the 0.32 ns slew limit at SS, worst 0.4456 ns). Figures of this paragraph come from commit 7fed49f's constraints and c84337e's layout scripts.
+**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_3` on its fourth layout (`top_route_5`; runs/top_route_5.rst and runs/top_signoff_3.rst), which ends in SIGNOFF FAIL: 23 checks pass, crossings fails on one item (`u_register_port.request_level` reaches `scan_out[169]`), and size, slack (hold -0.9 ps at FF at one endpoint; setup +12.6 ps), clocks (clock slew 65.2 ps at TT on 20 pins, limit 60) and electrical (7 pins over the 0.32 ns slew limit at SS) stay open by their pending rows. Figures of this paragraph come from commit 7fed49f's constraints and c84337e's layout scripts.
+
+That run read the partition through timing views that were wrong. `flow/views.tcl` extracted the routed partition but never read the parasitics back, so each view came from pin loads alone: the fast view's clock tree path was 72 to 83 ps where the partition's registers sit 107 to 143 ps from its clock pin, and its `rst_n` hold 19 to 25 ps where it is 59 to 67 ps. d5a3bee corrects the views. Sign-off's timing checks on the fourth layout with the corrected views (`--only slack,clocks,electrical`, runs/top_eco_2.rst) read hold -19.6 ps at FF at each partition's `rst_n` and at 25 other endpoints, and -8.2 ps (TT) to -18.0 ps (FF) at `scan_in[145]` in shift; setup stays +12.6 ps. A second ECO round (`5_eco2.odb`, 78a35cb to a2e258d) now repairs the routed top on parasitics extracted as sign-off extracts them, at all three corners, moves synchronisers' registers off the chain ends and splits clock leaves by their slew at TT; its run on the fourth layout is described in runs/top_eco_2.rst, and the sign-off figures of its result are not in this commit.
 
 RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
 
@@ -62,7 +64,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants at both levels, the unit tests, partition placement, the floorplan and placed checks, the early sign-off checks, and the project's Python tests |
 | `make place-partition`, `make final-partition` | `camera_partition` through placement, and on through clock tree, routing, the ECO stage on the routed database, fill and GDS |
 | `make signoff-partition` | the partition's whole sign-off run |
-| `make place-top`, `make cts-top`, `make final-top` | the partition's views from its routed layout, then the top through placement, its clock trees, routing, ECO, fill and GDS (the GDS takes each partition's layout from its own GDS) |
+| `make place-top`, `make cts-top`, `make final-top` | the partition's views from its routed layout (one session a corner, each timed on its extracted parasitics), then the top through placement, its clock trees, routing, two ECO rounds (the second on parasitics extracted as sign-off extracts them, at SS, TT and FF), fill and GDS (the GDS takes each partition's layout from its own GDS) |
 | `make activity` | the painting and shift workloads' switching activity from the gate-level netlists, for the IR script |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own scripts. The top's detailed routing stops after 30 iterations (`TOP_DRT_END_ITER`), and the ECO stage routes the nets of any violations left again; on this machine the top's second layout took 69 minutes to route and 31 more in the ECO stage's routing |
 | `openroad -exit -no_init -python flow/power_sources.py DATABASE signoff/hermit_ppu.toml` | rewrites the top's generated feed points (the bump array) in its sign-off configuration |
@@ -70,9 +72,9 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `make check-physical` | the project's physical checks: chains across the levels, hold-buffer and SLVT shares, utilization and aspect, channels and the M7 reservation, shift-clock groups, IR drop at 1.25 times the workloads, flat timing |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 
-The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset.
+The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `flow/chain_ends.tcl` stops when a chain's last register is a synchroniser's and the register before it can't take its place (seen in a scratch session with `csr_ack` added to the registers it keeps off chain ends; no test in the repository repeats this).
 
-CI in a fresh clone of 7fed49f passed all 12 steps in about 40 minutes, run with `THREADS=4 SIGNOFF_JOBS=4` beside the fourth layout's detailed route. Later commits change records and documents, and one (b6e6d52) gives the netlist simulations' cell-model step files of its own; CI has not run on it; its tests (`make test-netlist`, 9 of 9) passed on this machine after the change. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
+CI in a fresh clone of 74bd2fe passed all 12 steps in about 37 minutes, run with `THREADS=4 SIGNOFF_JOBS=4` beside the second ECO round. Later commits change the ECO router's retry (a2e258d), which CI does not run, and records and documents. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
@@ -80,11 +82,12 @@ CI in a fresh clone of 7fed49f passed all 12 steps in about 40 minutes, run with
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_3.rst gives each its likely cause. In short:
 
-- Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF, a spine scan path the ECO stage's 6 ps margin on the flow's own extraction left; 20 clock pins at 65.2 ps of slew at TT (limit 60), where the ECO splits leaves only by distance; 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`). The next ECO round should repair against sign-off's parasitics, one corner a session. The earlier causes (the controller branch balanced 230 ps early, the scan inputs of partitions 1 to 3 short of hold in shift, the IR drop) are gone on this layout.
-- Crossings on the fourth layout: `u_register_port.request_level` reaches `scan_out[169]`. The chains are stitched by location, so the chain that ends there changed with this placement; the stitch script keeps synchronizer first stages off chain ends but not this register. Not yet traced further.
-- The shift workload's activity was not made for the fourth layout: `make -j2 activity` ran both simulations at once, and both write `build/netlist_sim/cells.v` through one temporary file, so the shift run stopped on the rename. Painting passed. Each run now writes through files of its own (two started together gave the same `cells.v` as before); the shift activity has not been made again. The IR script has not read this layout, and `make netlist-sim` has not run on its netlists.
-- Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: setup is met in every mode and corner, at SS at sign-off's own +12.6 ps. Hold fails at FF in every mode by 32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`, a boundary path that sign-off, reading the partition's timing view, passes; the view or the top's hold repair misjudges it by about 33 ps, not yet traced. Shift at SS reads -6.6 ps. Shift and capture still find 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
-- The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping; the retry on DRT-1231 (c84337e) was not exercised.
+- Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF; 20 clock pins at 65.2 ps of slew at TT (limit 60); 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`); `u_register_port.request_level` at the end of chain 169, which fails crossings. With the corrected partition views sign-off's timing checks also read the partition reset inputs at -19.6 ps and `scan_in[145]` at -18.0 ps (runs/top_eco_2.rst). The second ECO round addresses each of these; its result has no sign-off figures in this commit.
+- The second ECO round's router stopped once with DRT-1231 on a scan flop's SE pin; the retry (a2e258d) cleared that cell's nets and routed again from the start, which took about as long again (about 40 minutes an attempt at 8 threads).
+- The partition's timing views were built without parasitics until d5a3bee (runs/top_eco_2.rst). Every top layout so far was placed, clocked and routed on those views; the second ECO round is the first stage to read the corrected ones. A rebuild of the top from its floorplan on the corrected views reached global route (hold -4.3 ps, no overflow, 4,514 hold buffers in the tree stage against 3,000) and was stopped to free memory; no routed layout of it exists.
+- Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: setup is met in every mode and corner, at SS at sign-off's own +12.6 ps. Hold fails at FF in every mode by 32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`. Sign-off passed that path through the old partition view; with the corrected view it reads -19.6 ps there, and the 13 ps between the two readings is not traced. Shift at SS reads -6.6 ps at `scan_in[145]`. Shift and capture still find 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound. Flat timing has not run on the second round's result.
+- The shift workload's activity was not made for the fourth layout (two runs collided on one temporary file, fixed in b6e6d52), so the IR script and `make netlist-sim` have not read the fourth layout or the second round's result.
+- The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping. The retry on DRT-1231 (c84337e) first ran in the second round, where it found no pin in the stage's log file and stopped the stage; since a2e258d it reads the router's output and routed again.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
