@@ -171,8 +171,15 @@ build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done f
 	  -log build/$(TOP)/extract2.log flow/extract.tcl
 	LEVEL=$(TOP) ECO_ROUND=2 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco2.log flow/eco.tcl
 
-build/$(TOP)/final.odb: build/$(TOP)/5_eco2.odb flow/finish.tcl flow/check_supplies.tcl
-	LEVEL=$(TOP) FINISH_INPUT=5_eco2.odb openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
+# A third round routes again the nets of any violations that the second round's router left
+build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl
+	mkdir -p build/$(TOP)/eco3
+	LEVEL=$(TOP) DATABASE=5_eco2.odb SPEF=build/$(TOP)/eco3/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
+	  -log build/$(TOP)/extract3.log flow/extract.tcl
+	LEVEL=$(TOP) ECO_ROUND=3 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco3.log flow/eco.tcl
+
+build/$(TOP)/final.odb: build/$(TOP)/5_eco3.odb flow/finish.tcl flow/check_supplies.tcl
+	LEVEL=$(TOP) FINISH_INPUT=5_eco3.odb openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
 
 # The top's GDS takes each partition's layout from the partition's own GDS
 build/$(TOP)/final.gds: build/$(TOP)/final.odb build/$(PARTITION)/final.gds flow/stream_gds.py

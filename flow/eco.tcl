@@ -6,6 +6,9 @@
 # sign-off extracts them, and the typical corner as well. Before its repairs it also moves
 # synchronisers' registers off the chain ends (flow/chain_ends.tcl) and splits the clock leaves
 # whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there).
+# Round 3 (ECO_ROUND=3) repairs nothing: it routes again the nets of the violations that round 2's
+# router left. On the fourth layout round 2's router stopped once with DRT-1231, routed again, and
+# ended with 433 violations that stayed from its fifth iteration to its thirtieth.
 source flow/platform.tcl
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -15,7 +18,7 @@ if {$round == 1} {
     set eco_dir $build/eco
     set left_report $build/route_drc.rpt
 } else {
-    set eco_input 5_eco.odb
+    set eco_input [expr {$round == 2 ? "5_eco.odb" : "5_eco[expr {$round - 1}].odb"}]
     set eco_output 5_eco$round.odb
     set eco_dir $build/eco$round
     set left_report $build/eco[expr {$round == 2 ? "" : $round - 1}]/route_drc.rpt
@@ -72,6 +75,8 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+set repair [expr {$round <= 2}]
+if {$repair} {
 # Clock leaves of the top whose sinks lie far apart are split (flow/clock_leaves.tcl)
 if {$level eq "hermit_ppu"} {
     source flow/clock_leaves.tcl
@@ -111,6 +116,7 @@ if {$round >= 2 && $level eq "hermit_ppu"} {
     set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : 2}]
     puts "eco: scan inputs as in shift, worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before, margin $scan_margin ps"
     repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 1
+}
 }
 
 # A resized cell may now overlap its neighbour, so it is legalised with the new ones. A cell that
@@ -311,6 +317,7 @@ if {$round == 1} {
     file copy -force $eco_dir/after.rpt $build/eco_after.rpt
 }
 if {$round >= 2 && $level eq "hermit_ppu"} {
+    source flow/clock_leaves.tcl
     set over [clock_leaves_over_slew typical 60.0]
     puts "eco: [llength $over] clock leaves over 60 ps at the typical corner after the round"
 }
