@@ -124,3 +124,40 @@ test-mode pass, and ended at setup WNS 0 and hold +14.9 ps. Global route had no 
 (16 buffers) and 25 in the test-mode pass (1 buffer), and ended at setup WNS 0 and hold -4.3 ps.
 Detailed routing ran for about 30 minutes (27 GB) and was then stopped to free memory for the
 second round, so this build has no routed result. Its databases stay in the build cache only.
+
+Result of the second round (fifth run)
+--------------------------------------
+
+The fifth run (a2e258d) repaired, on the fourth layout's first-round database:
+
+- ``u_register_port.request_level`` moved off the end of chain 169, which now ends on
+  ``csr_ack``;
+- three clock leaves split (``clknet_leaf_47``, ``_143`` and ``_38`` of the spine, 65.2, 58.0
+  and 55.3 ps at TT, each into 9 and 11 sinks);
+- 113 slew violations found by repair_design (33 cells resized, 15 buffers in 95 nets);
+- 91 hold endpoints (119 buffers), no setup endpoint, 4 in the test-mode pass (4 buffers), and
+  28 scan inputs as shift times them (33 buffers; the worst read -19.0 ps before).
+
+335 nets changed, and the wires of 9,699 more nets within 2 um of the new and resized cells were
+cleared. The router stopped with DRT-1231 at ``u_dispatcher.entry_mask[127][3]$_DFFE_PP_/SE`` in
+its third iteration, cleared that cell's 5 nets and routed again from iteration 0: 12,761
+violations, then 1,086, 747, 443, and 433 from the fifth iteration to the thirtieth, all shorts
+(114 of them against VDD or VSS), on 259 nets. The stage took 19:01 to 19:50 for the second
+attempt alone.
+
+On the round's own extraction afterwards (cut resistances, SS, TT and FF, ``eco2/after.rpt``):
+setup WNS 0, hold +1.5 ps, and no clock leaf over 60 ps at TT. The netlist of this round is the
+layout's final netlist: the third round changes wires only.
+
+``make check-physical-top`` on the second round's database: 7 passed; chains 234 to 236 flops
+(0.85% apart), 3,777 hold buffers and delay cells (275.3 of 15,062.3 um2, 1.83%), 42 SLVT cells
+(0.04%), widest channel 6.984 um, 33.65% of the M7 tracks free.
+
+Third round
+-----------
+
+``ECO_ROUND=3`` (12b2b1c, the Makefile's ``5_eco3.odb``) reads the
+second round's database, repairs nothing, and clears the wires of the 259 nets named in the 433
+violations before routing. Its first start was killed by the out-of-memory handler (its router
+at 30 GB beside the activity simulations' Verilator builds, 10 and 6 GB), which were stopped; the
+second start ran alone.

@@ -6,7 +6,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 **The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_3` on its fourth layout (`top_route_5`; runs/top_route_5.rst and runs/top_signoff_3.rst), which ends in SIGNOFF FAIL: 23 checks pass, crossings fails on one item (`u_register_port.request_level` reaches `scan_out[169]`), and size, slack (hold -0.9 ps at FF at one endpoint; setup +12.6 ps), clocks (clock slew 65.2 ps at TT on 20 pins, limit 60) and electrical (7 pins over the 0.32 ns slew limit at SS) stay open by their pending rows. Figures of this paragraph come from commit 7fed49f's constraints and c84337e's layout scripts.
 
-That run read the partition through timing views that were wrong. `flow/views.tcl` extracted the routed partition but never read the parasitics back, so each view came from pin loads alone: the fast view's clock tree path was 72 to 83 ps where the partition's registers sit 107 to 143 ps from its clock pin, and its `rst_n` hold 19 to 25 ps where it is 59 to 67 ps. d5a3bee corrects the views. Sign-off's timing checks on the fourth layout with the corrected views (`--only slack,clocks,electrical`, runs/top_eco_2.rst) read hold -19.6 ps at FF at each partition's `rst_n` and at 25 other endpoints, and -8.2 ps (TT) to -18.0 ps (FF) at `scan_in[145]` in shift; setup stays +12.6 ps. A second ECO round (`5_eco2.odb`, 78a35cb to a2e258d) now repairs the routed top on parasitics extracted as sign-off extracts them, at all three corners, moves synchronisers' registers off the chain ends and splits clock leaves by their slew at TT; its run on the fourth layout is described in runs/top_eco_2.rst, and the sign-off figures of its result are not in this commit.
+That run read the partition through timing views that were wrong. `flow/views.tcl` extracted the routed partition but never read the parasitics back, so each view came from pin loads alone: the fast view's clock tree path was 72 to 83 ps where the partition's registers sit 107 to 143 ps from its clock pin, and its `rst_n` hold 19 to 25 ps where it is 59 to 67 ps. d5a3bee corrects the views. Sign-off's timing checks on the fourth layout with the corrected views (`--only slack,clocks,electrical`, runs/top_eco_2.rst) read hold -19.6 ps at FF at each partition's `rst_n` and at 25 other endpoints, and -8.2 ps (TT) to -18.0 ps (FF) at `scan_in[145]` in shift; setup stays +12.6 ps. A second ECO round (`5_eco2.odb`, 78a35cb to a2e258d) now repairs the routed top on parasitics extracted as sign-off extracts them, at all three corners, moves synchronisers' registers off the chain ends and splits clock leaves by their slew at TT; on the fourth layout it read setup met and hold +1.5 ps afterwards on its own extraction, with no clock leaf over 60 ps at TT, but its router, after one DRT-1231 retry, ended with 433 shorts on 259 nets. A third round (12b2b1c) routes those nets again and repairs nothing; it was still routing when this commit was made, so the result has no routed database without violations and no sign-off figures yet (runs/top_eco_2.rst).
 
 RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
 
@@ -83,10 +83,10 @@ CI in a fresh clone of 74bd2fe passed all 12 steps in about 37 minutes, run with
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_3.rst gives each its likely cause. In short:
 
 - Fourth layout (`top_signoff_3`): one hold endpoint at -0.9 ps at FF; 20 clock pins at 65.2 ps of slew at TT (limit 60); 7 data pins over the 0.32 ns slew limit at SS (worst 0.4456 ns at `wire21324/A`); `u_register_port.request_level` at the end of chain 169, which fails crossings. With the corrected partition views sign-off's timing checks also read the partition reset inputs at -19.6 ps and `scan_in[145]` at -18.0 ps (runs/top_eco_2.rst). The second ECO round addresses each of these; its result has no sign-off figures in this commit.
-- The second ECO round's router stopped once with DRT-1231 on a scan flop's SE pin; the retry (a2e258d) cleared that cell's nets and routed again from the start, which took about as long again (about 40 minutes an attempt at 8 threads).
+- The second ECO round's router stopped once with DRT-1231 on a scan flop's SE pin; the retry (a2e258d) cleared that cell's nets and routed again from the start, which took about as long again (about 50 minutes an attempt at 8 threads), and ended with 433 shorts that stayed from its fifth iteration to its thirtieth. Why the second attempt left them is not traced. The third round's router reads the whole die in each iteration: its iteration 0 alone took about 25 minutes for 259 nets. The top's router needs 25 to 30 GB at 8 threads, so two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; two runs this session were killed for memory.
 - The partition's timing views were built without parasitics until d5a3bee (runs/top_eco_2.rst). Every top layout so far was placed, clocked and routed on those views; the second ECO round is the first stage to read the corrected ones. A rebuild of the top from its floorplan on the corrected views reached global route (hold -4.3 ps, no overflow, 4,514 hold buffers in the tree stage against 3,000) and was stopped to free memory; no routed layout of it exists.
 - Flat timing with sign-off's budget references (7fed49f) on the fourth layout's netlists: setup is met in every mode and corner, at SS at sign-off's own +12.6 ps. Hold fails at FF in every mode by 32.9 ps from `g_partition_reset[1].reset_pipe[1]` into `u_camera1/reset_n$_DFF_P_`. Sign-off passed that path through the old partition view; with the corrected view it reads -19.6 ps there, and the 13 ps between the two readings is not traced. Shift at SS reads -6.6 ps at `scan_in[145]`. Shift and capture still find 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound. Flat timing has not run on the second round's result.
-- The shift workload's activity was not made for the fourth layout (two runs collided on one temporary file, fixed in b6e6d52), so the IR script and `make netlist-sim` have not read the fourth layout or the second round's result.
+- The shift workload's activity was not made for the fourth layout (two runs collided on one temporary file, fixed in b6e6d52), nor for the second round's netlist (both runs were stopped in their Verilator builds to free memory for the third round's router), so the IR script and `make netlist-sim` have not read the fourth layout or the second round's result.
 - The ECO stage's router stopped with DRT-1231 twice on the third layout, after 753 hold buffers. With the scan-input hold moved to the tree and global-route stages, the fourth layout's ECO changed 235 nets and routed to 0 violations without stopping. The retry on DRT-1231 (c84337e) first ran in the second round, where it found no pin in the stage's log file and stopped the stage; since a2e258d it reads the router's output and routed again.
 - The shift workload's activity window opened one round early, because it counted a phase 3 pulse before the power-on reset. The check is fixed and passes on the second layout's netlists in a scratch run, and it fails with the window opened one round early. The IR script read that run's SAIF on the second layout with the same figures as before (shift 133.80 mW, 1.021% at the top against painting's 1.362%). Neither has run on the third layout yet. Verilator also counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
