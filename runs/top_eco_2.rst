@@ -161,3 +161,11 @@ second round's database, repairs nothing, and clears the wires of the 259 nets n
 violations before routing. Its first start was killed by the out-of-memory handler (its router
 at 30 GB beside the activity simulations' Verilator builds, 10 and 6 GB), which were stopped; the
 second start ran alone.
+
+In the second start the router went from 2,091 violations after iteration 0 (about 25 minutes,
+since it reads the whole die) to 166 after iteration 1, and then stopped in iteration 2 with
+DRT-1231 at ``geometry[868]$_SDFFCE_PN0P_/SI``. The retry cleared that cell's 5 nets and began
+again from iteration 0 at 21:13. That attempt was still running when this record was written, so
+there is no routed database without violations of this layout, no GDS of it and no sign-off run
+on it. Twice now a DRT-1231 retry has started the router from iteration 0 over nets that it had
+already routed; the second round's retry then ended with 433 shorts. Neither is traced.
