@@ -165,7 +165,11 @@ second start ran alone.
 In the second start the router went from 2,091 violations after iteration 0 (about 25 minutes,
 since it reads the whole die) to 166 after iteration 1, and then stopped in iteration 2 with
 DRT-1231 at ``geometry[868]$_SDFFCE_PN0P_/SI``. The retry cleared that cell's 5 nets and began
-again from iteration 0 at 21:13. That attempt was still running when this record was written, so
-there is no routed database without violations of this layout, no GDS of it and no sign-off run
-on it. Twice now a DRT-1231 retry has started the router from iteration 0 over nets that it had
+again from iteration 0 at 21:13. That attempt went 2,091, 166, 2,236, 293, 236, 137, then 136
+and from the sixteenth iteration to the thirtieth 132 violations, and the stage ended at 21:39:
+34 cut-spacing-table, 22 end-of-line keep-out, 4 end-of-line spacing, 45 metal spacing, 22 shorts
+(31 of the markers name VDD or VSS) and 5 rechecks (``eco3/route_drc.rpt``). On its own
+extraction afterwards: setup WNS 0, hold +1.4 ps, and no clock leaf over 60 ps at TT. The finish
+stage and the GDS ran on it, but a layout with 132 router markers is not one to sign off, and no
+sign-off run read it. Twice now a DRT-1231 retry has started the router from iteration 0 over nets that it had
 already routed; the second round's retry then ended with 433 shorts. Neither is traced.
