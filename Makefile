@@ -19,6 +19,18 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 PARTITION := camera_partition
 TOP := hermit_ppu
 
+# The ECO stage in up to three sessions: an attempt whose router stops with DRT-1231 writes the
+# database for the next and exits with status 3, and the next routes it in a new session, since the
+# router carries its markers from one call to the next within a session (flow/eco.tcl).
+# $(1): the stage's variables; $(2): its log without the extension (the first attempt's is $(2).log).
+define eco_attempts
+for attempt in 1 2 3; do \
+	  log=$(2).log; [ $$attempt -eq 1 ] || log=$(2)_attempt$$attempt.log; \
+	  $(1) ECO_ATTEMPT=$$attempt openroad -exit -no_init -threads $(ROUTE_THREADS) -log $$log flow/eco.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	done; exit 1
+endef
+
 .PHONY: all kit synth-partition place-partition cts-partition route-partition eco-partition final-partition signoff-partition test-finish-checks synth-top place-top cts-top final-top test lint ci-flow check-floorplan model cases clean
 
 all: place-partition place-top
@@ -76,7 +88,7 @@ build/$(PARTITION)/5_eco.odb: build/$(PARTITION)/5_route.odb flow/extract.tcl fl
 	mkdir -p build/$(PARTITION)/eco
 	LEVEL=$(PARTITION) DATABASE=5_route.odb SPEF=build/$(PARTITION)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(PARTITION)/extract.log flow/extract.tcl
-	LEVEL=$(PARTITION) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(PARTITION)/eco.log flow/eco.tcl
+	$(call eco_attempts,LEVEL=$(PARTITION),build/$(PARTITION)/eco)
 eco-partition: build/$(PARTITION)/5_eco.odb
 
 build/$(PARTITION)/final.odb: build/$(PARTITION)/5_eco.odb flow/finish.tcl flow/check_supplies.tcl
@@ -160,7 +172,7 @@ build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl f
 	mkdir -p build/$(TOP)/eco
 	LEVEL=$(TOP) DATABASE=5_route.odb SPEF=build/$(TOP)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract.log flow/extract.tcl
-	LEVEL=$(TOP) FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco.log flow/eco.tcl
+	$(call eco_attempts,LEVEL=$(TOP) FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco)
 
 # A second ECO round on the first one's routed wires, extracted as sign-off extracts them (cut
 # resistances included) and timed at the typical corner too: hold, slew, clock leaves over 55 ps at
@@ -169,14 +181,14 @@ build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done f
 	mkdir -p build/$(TOP)/eco2
 	LEVEL=$(TOP) DATABASE=5_eco.odb SPEF=build/$(TOP)/eco2/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract2.log flow/extract.tcl
-	LEVEL=$(TOP) ECO_ROUND=2 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco2.log flow/eco.tcl
+	$(call eco_attempts,LEVEL=$(TOP) ECO_ROUND=2 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco2)
 
 # A third round routes again the nets of any violations that the second round's router left
 build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl
 	mkdir -p build/$(TOP)/eco3
 	LEVEL=$(TOP) DATABASE=5_eco2.odb SPEF=build/$(TOP)/eco3/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract3.log flow/extract.tcl
-	LEVEL=$(TOP) ECO_ROUND=3 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/eco3.log flow/eco.tcl
+	$(call eco_attempts,LEVEL=$(TOP) ECO_ROUND=3 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco3)
 
 build/$(TOP)/final.odb: build/$(TOP)/5_eco3.odb flow/finish.tcl flow/check_supplies.tcl
 	LEVEL=$(TOP) FINISH_INPUT=5_eco3.odb openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl

@@ -9,6 +9,15 @@
 # Round 3 (ECO_ROUND=3) repairs nothing: it routes again the nets of the violations that round 2's
 # router left. On the fourth layout round 2's router stopped once with DRT-1231, routed again, and
 # ended with 433 violations that stayed from its fifth iteration to its thirtieth.
+#
+# A route that stops with DRT-1231 is tried again in a new session (ECO_ATTEMPT=2 and on, from the
+# Makefile): this session clears the stopped cell's wires, writes the database as it stood before
+# the route (retry.odb, with the incremental global route's guides) and exits with status 3, and the
+# next attempt reads that database and only routes. The router keeps its violation markers from one
+# detailed_route call to the next in a session: a retry within the session (as up to a2e258d)
+# started with the stopped call's markers (433 in round 2, 132 in round 3 on the fourth layout) and
+# reported them unchanged to its last iteration, although they were on no wire of the written
+# database (a net of round 3's report has no M6 shape where its short was marked).
 source flow/platform.tcl
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -24,12 +33,27 @@ if {$round == 1} {
     set left_report $build/eco[expr {$round == 2 ? "" : $round - 1}]/route_drc.rpt
 }
 
-read_db $build/$eco_input
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) ne "" ? $::env(ECO_ATTEMPT) : 1}]
+set attempts 3
+set resume [expr {$attempt > 1}]
+if {$resume && ![file exists $eco_dir/retry.odb]} {
+    error "eco: attempt $attempt has no $eco_dir/retry.odb to route"
+}
+read_db [expr {$resume ? "$eco_dir/retry.odb" : "$build/$eco_input"}]
 set_dont_use $dont_use_cells
 set_layer_parasitics
 set block [ord::get_db_block]
 set top_layer [expr {$level eq "camera_partition" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+source flow/modes.tcl
+proc report_slack {file} {
+    report_wns -digits 3 > $file
+    report_tns -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
+}
+
+if {!$resume} {
 set eco_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
 
 # Parasitics of the routed wires from flow/extract.tcl, the same extraction for every corner
@@ -41,15 +65,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 # Mode pins free, as in the clock tree and routing stages
-source flow/modes.tcl
 free_mode_pins
 
-proc report_slack {file} {
-    report_wns -digits 3 > $file
-    report_tns -digits 3 >> $file
-    report_worst_slack -min -digits 3 >> $file
-    report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
-}
 report_slack $eco_dir/before.rpt
 if {$round == 1} {
     file copy -force $eco_dir/before.rpt $build/eco_before.rpt
@@ -243,27 +260,31 @@ proc clear_neighbours {radius_um} {
     return $cleared
 }
 
-if {$touched > 0 || $left > 0} {
+set route [expr {$touched > 0 || $left > 0}]
+if {$route} {
     incr touched [clear_neighbours 2.0]
     global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+}
+} else {
+    # A later attempt: the database is the one that the stopped attempt wrote, guides included
+    set route 1
+    puts "eco: attempt $attempt routes $eco_dir/retry.odb"
+}
+
+if {$route} {
     set args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
     if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
         lappend args -droute_end_iter $::env(DRT_END_ITER)
     }
     # The router can stop with DRT-1231 on a pin whose net it had not touched (on the third layout,
     # scan flop SI pins after an iteration or two, again after clearing 6 um round every change).
-    # The stopped pin's cell then loses the wires of all its nets, and the route starts again.
-    set attempts 3
-    for {set attempt 1} {1} {incr attempt} {
-        # The error's message is only its code, and the pin is named in the router's output. The
-        # stage's log file is written late (on the fourth layout's second round it did not yet hold
-        # the error when the retry read it), so the output is captured as the router runs.
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
+    # The stopped pin's cell then loses the wires of all its nets, and the next attempt routes in a
+    # new session. The error's message is only its code, and the pin is named in the router's
+    # output, which is captured as the router runs (the stage's log file is written late).
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
         set pin ""
         if {$message eq "DRT-1231"} {
             foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
@@ -291,16 +312,22 @@ if {$touched > 0 || $left > 0} {
                 incr cleared
             }
         }
-        puts "eco: detailed route stopped at $pin (attempt $attempt); wires of $cleared nets of $inst_name cleared, routing again"
+        # The stopped call wrote nothing back, so the database is the state before the route
+        write_db $eco_dir/retry.odb
+        puts "eco: detailed route stopped at $pin (attempt $attempt); wires of $cleared nets of $inst_name cleared, $eco_dir/retry.odb written for attempt [expr {$attempt + 1}]"
+        exit 3
     }
+    unset output
     check_antennas -report_file $eco_dir/antenna.rpt
     global_connect
 }
 
 report_design_area
 write_db $build/$eco_output
+file delete -force $eco_dir/retry.odb
 
 # Slack again on the new wires, extracted after the database is written
+set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 free_mode_pins
