@@ -183,8 +183,9 @@ build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done f
 	  -log build/$(TOP)/extract2.log flow/extract.tcl
 	$(call eco_attempts,LEVEL=$(TOP) ECO_ROUND=2 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco2)
 
-# A third round routes again the nets of any violations that the second round's router left
-build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl
+# A third round repeats the second's repairs on its routed wires, extracted the same way, and routes
+# again the nets of any violations that the second round's router left
+build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl
 	mkdir -p build/$(TOP)/eco3
 	LEVEL=$(TOP) DATABASE=5_eco2.odb SPEF=build/$(TOP)/eco3/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract3.log flow/extract.tcl

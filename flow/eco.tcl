@@ -6,9 +6,12 @@
 # sign-off extracts them, and the typical corner as well. Before its repairs it also moves
 # synchronisers' registers off the chain ends (flow/chain_ends.tcl) and splits the clock leaves
 # whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there).
-# Round 3 (ECO_ROUND=3) repairs nothing: it routes again the nets of the violations that round 2's
-# router left. On the fourth layout round 2's router stopped once with DRT-1231, routed again, and
-# ended with 433 violations that stayed from its fifth iteration to its thirtieth.
+# Round 3 (ECO_ROUND=3) repeats round 2's repairs on round 2's routed wires, extracted the same way,
+# and routes again the nets of any violations that round 2's router left. Round 2 legalises and
+# times its new buffers on estimated wires: on the fourth layout, sign-off read a scan input that
+# round 2 had repaired to +2 ps in its own session at -7.9 ps in shift at FF, and two slew misses
+# at SS that its repair had not seen (whole sign-off of round 3's earlier, repair-free result,
+# stopped after LVS).
 #
 # A route that stops with DRT-1231 is tried again in a new session (ECO_ATTEMPT=2 and on, from the
 # Makefile): this session clears the stopped cell's wires, writes the database as it stood before
@@ -92,7 +95,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-set repair [expr {$round <= 2}]
+set repair [expr {$round <= 3}]
 if {$repair} {
 # Clock leaves of the top whose sinks lie far apart are split (flow/clock_leaves.tcl)
 if {$level eq "hermit_ppu"} {
@@ -130,7 +133,7 @@ repair_hold_test_mode $eco_margin -placement
 # was read with the earlier partition views).
 if {$round >= 2 && $level eq "hermit_ppu"} {
     hold_scan_inputs_as_in_shift
-    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : 2}]
+    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : ($round == 2 ? 2 : 4)}]
     puts "eco: scan inputs as in shift, worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before, margin $scan_margin ps"
     repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 1
 }
