@@ -6,7 +6,9 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 **The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_3` on its fourth layout (`top_route_5`; runs/top_route_5.rst and runs/top_signoff_3.rst), which ends in SIGNOFF FAIL: 23 checks pass, crossings fails on one item (`u_register_port.request_level` reaches `scan_out[169]`), and size, slack (hold -0.9 ps at FF at one endpoint; setup +12.6 ps), clocks (clock slew 65.2 ps at TT on 20 pins, limit 60) and electrical (7 pins over the 0.32 ns slew limit at SS) stay open by their pending rows. Figures of this paragraph come from commit 7fed49f's constraints and c84337e's layout scripts.
 
-That run read the partition through timing views that were wrong. `flow/views.tcl` extracted the routed partition but never read the parasitics back, so each view came from pin loads alone: the fast view's clock tree path was 72 to 83 ps where the partition's registers sit 107 to 143 ps from its clock pin, and its `rst_n` hold 19 to 25 ps where it is 59 to 67 ps. d5a3bee corrects the views. Sign-off's timing checks on the fourth layout with the corrected views (`--only slack,clocks,electrical`, runs/top_eco_2.rst) read hold -19.6 ps at FF at each partition's `rst_n` and at 25 other endpoints, and -8.2 ps (TT) to -18.0 ps (FF) at `scan_in[145]` in shift; setup stays +12.6 ps. A second ECO round (`5_eco2.odb`, 78a35cb to a2e258d) now repairs the routed top on parasitics extracted as sign-off extracts them, at all three corners, moves synchronisers' registers off the chain ends and splits clock leaves by their slew at TT; on the fourth layout it read setup met and hold +1.5 ps afterwards on its own extraction, with no clock leaf over 60 ps at TT, but its router, after one DRT-1231 retry, ended with 433 shorts on 259 nets. A third round (12b2b1c) routes those nets again and repairs nothing; it went from 2,091 violations to 166, stopped with DRT-1231 on a scan flop's SI pin, routed again from iteration 0 and ended with 132 markers (45 metal spacing, 22 shorts, the rest cut and end-of-line rules), unchanged from its sixteenth iteration to its thirtieth; its own timing read setup met and hold +1.4 ps. So the result has no routed database without violations and no sign-off figures (runs/top_eco_2.rst).
+That run read the partition through timing views that were wrong: `flow/views.tcl` never read the extracted parasitics back, so the fast view's clock tree path was 72 to 83 ps where the partition's registers sit 107 to 143 ps from its clock pin (corrected in d5a3bee; runs/top_eco_2.rst). With the corrected views, sign-off's timing checks on the fourth layout read hold -19.6 ps at FF at each partition's `rst_n` and -18.0 ps at `scan_in[145]` in shift. A second ECO round (`5_eco2.odb`) repairs the routed top on parasitics extracted as sign-off extracts them, at SS, TT and FF, moves synchronisers' registers off the chain ends and splits clock leaves by their slew at TT; a third (`5_eco3.odb`, e7fb384) repeats those repairs on the second round's extracted wires.
+
+The first results of those rounds were wrong in two ways, both found this session (runs/top_eco_3.rst). The chain-end change joined `csr_ack` to `scan_out[169]`'s path at a hold buffer that also fed the request synchroniser, so the synchroniser took `csr_ack` in place of `request_level`: a whole sign-off run on that result, stopped after LVS, failed equiv (16,411 registers), gatesim (no `csr_ack` for the first access) and crossings. `flow/chain_ends.tcl` now joins the path after the last shared buffer and stops if any functional load changes (149f058). And the routers' 433 and 132 markers of those rounds were stale: the router keeps its markers from one `detailed_route` call to the next in a session, and both rounds had retried after DRT-1231 within the session. An attempt that stops with DRT-1231 now writes its database and the next attempt routes it in a new session. Rebuilt so, the second round's router stopped once with DRT-1231 and its second attempt routed to 0 violations (setup met and hold +1.5 ps on its own extraction). The third round and a whole sign-off run of its result were running when this paragraph was written; until the next commit's figures, the fourth layout's `top_signoff_3` figures below are the top's last whole sign-off figures, and they are from a netlist before the chain-end change.
 
 RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
 
