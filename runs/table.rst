@@ -204,3 +204,15 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 15,049
      - 99,655
+   * - top_signoff_4
+     - 149f058
+     - hermit_ppu
+     - second ECO round rebuilt (0 router markers), finish and GDS from ``5_eco2.odb`` by hand,
+       sign-off run ``top_signoff_4``
+     - +15.4 in every mode
+     - 0
+     - -7.2 at FF in shift (3 endpoints), -0.07 in capture
+     - 0
+     - 0 router markers, 0 deck markers
+     - 15,062
+     - 99,829
