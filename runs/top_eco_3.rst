@@ -109,3 +109,19 @@ routes to a clean result where the in-session retry had reported 433 stale marke
 
 On the round's own extraction afterwards (``eco2/after.rpt``): setup WNS 0, hold +1.5 ps, and no
 clock leaf over 60 ps at TT.
+
+Third round with repairs (e7fb384), not finished
+------------------------------------------------
+
+The same ``make`` went on to the third round at 00:33. On the second round's extracted wires its
+session found 81 slew violations (8 cells resized, no buffer), 16 hold endpoints (16 buffers), and
+read the worst scan input in shift at +2.4 ps, which it repaired to its 4 ps margin (11 endpoints,
+11 buffers); the chain-end check changed nothing. 54 nets changed, and the wires of 3,243 more
+within 2 um were cleared. Its router went 6,223 and 443 violations and stopped with DRT-1231 at
+``u_pose.u_arithmetic.u_lane1.u_multiplier.b_operand[15]$_SDFF_PN0_/SI``; the second attempt
+began at 01:28 and was stopped at 01:29, so that a whole sign-off run of the second round's result
+could end within the session (``runs/top_signoff_4.rst``). Its ``eco3/retry.odb`` stays in the
+build cache; ``ECO_ROUND=3 ECO_ATTEMPT=2`` routes it.
+
+The sign-off run then read the scan input that this session put at +2.4 ps at -7.2 ps: the
+session's reference for the scan inputs, not the wires, is off (``runs/top_signoff_4.rst``).
