@@ -8,10 +8,10 @@
 # whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there).
 # Round 3 (ECO_ROUND=3) repeats round 2's repairs on round 2's routed wires, extracted the same way,
 # and routes again the nets of any violations that round 2's router left. Round 2 legalises and
-# times its new buffers on estimated wires: on the fourth layout, sign-off read a scan input that
-# round 2 had repaired to +2 ps in its own session at -7.9 ps in shift at FF, and two slew misses
-# at SS that its repair had not seen (whole sign-off of round 3's earlier, repair-free result,
-# stopped after LVS).
+# times its new buffers on estimated wires. On the fourth layout round 2 left a scan input that
+# sign-off read at -7.2 ps in shift at FF, a capture path at -0.07 ps and two slew misses at SS
+# (top_signoff_4); round 3's session read that scan input at +2.4 ps on round 2's extracted wires,
+# so for it the cause is the session's timing of the scan inputs, not the wires (not traced).
 #
 # A route that stops with DRT-1231 is tried again in a new session (ECO_ATTEMPT=2 and on, from the
 # Makefile): this session clears the stopped cell's wires, writes the database as it stood before

@@ -123,5 +123,6 @@ began at 01:28 and was stopped at 01:29, so that a whole sign-off run of the sec
 could end within the session (``runs/top_signoff_4.rst``). Its ``eco3/retry.odb`` stays in the
 build cache; ``ECO_ROUND=3 ECO_ATTEMPT=2`` routes it.
 
-The sign-off run then read the scan input that this session put at +2.4 ps at -7.2 ps: the
-session's reference for the scan inputs, not the wires, is off (``runs/top_signoff_4.rst``).
+The sign-off run then read the scan input that this session put at +2.4 ps at -7.2 ps, with the
+same reference pin: the session's timing of the scan inputs, not the wires, is off by about 10 ps
+there, for a reason not yet traced (``runs/top_signoff_4.rst``).

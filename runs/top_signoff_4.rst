@@ -72,13 +72,14 @@ Likely causes and what the next run changes
 - Hold at ``scan_in[90]`` in shift. The second round repaired the scan inputs in its own session
   to +2 ps, and the third round's session read the worst of them at +2.4 ps on the second round's
   extracted wires, where sign-off reads -7.2 ps. So the session's model of these inputs, not the
-  wires, is about 10 ps off for partition 2. ``hold_scan_inputs_as_in_shift`` (``flow/modes.tcl``)
-  references each partition's scan inputs to the clock pin of its reset pipe flop, while sign-off
-  launches them from the phase gate's output: on this path the input starts at
-  ``u_clock_control.u_phase_gate2.u_icg/GCLK`` (2.1038 ns at FF) and reaches the partition pin at
-  2.3098 ns against a required 2.3177 ns (the run's ``timing/shift/FF/hold.rpt``). The next run
-  references the inputs to the phase gate's output, as sign-off does, and repairs them with a
-  margin; this is not yet written.
+  wires, is about 10 ps off for partition 2. Both reference the inputs to the same pin,
+  ``g_partition_reset[2].reset_pipe[0]$_DFF_P_/CLK`` (the run's ``timing/shift/FF/effective.sdc``
+  and the ECO log's "scan inputs of partition 2: 44 held from" line). They differ in the clocks:
+  the ECO session times all three corners at once in the functional setup (``core_clk`` through
+  the phase gates), and sign-off times shift's generated clock ``shift_clk2`` at one corner, with
+  0.0145 ns of reconvergence pessimism removed on this path. Which of these gives the 10 ps is not
+  traced. The next step is to time these inputs in a session set up as sign-off's shift mode at FF
+  alone, and repair them there.
 - Capture hold of 0.07 ps at a spine scan path: the third round's hold repair (6 ps margin) on
   extracted wires.
 - Slew at the phase gate's enable and at ``_154112_/Y``: the second round's ``repair_design``
