@@ -10,8 +10,9 @@
 # and routes again the nets of any violations that round 2's router left. Round 2 legalises and
 # times its new buffers on estimated wires. On the fourth layout round 2 left a scan input that
 # sign-off read at -7.2 ps in shift at FF, a capture path at -0.07 ps and two slew misses at SS
-# (top_signoff_4); round 3's session read that scan input at +2.4 ps on round 2's extracted wires,
-# so for it the cause is the session's timing of the scan inputs, not the wires (not traced).
+# (top_signoff_4). Round 2 had left that input at +2 ps or more in its own model of the scan inputs
+# (three corners at once, 14.5 ps more pessimistic there than shift at FF alone); on its routed
+# wires the same model reads -21.7 ps.
 #
 # A route that stops with DRT-1231 is tried again in a new session (ECO_ATTEMPT=2 and on, from the
 # Makefile): this session clears the stopped cell's wires, writes the database as it stood before

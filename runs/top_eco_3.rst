@@ -123,6 +123,7 @@ began at 01:28 and was stopped at 01:29, so that a whole sign-off run of the sec
 could end within the session (``runs/top_signoff_4.rst``). Its ``eco3/retry.odb`` stays in the
 build cache; ``ECO_ROUND=3 ECO_ATTEMPT=2`` routes it.
 
-The sign-off run then read the scan input that this session put at +2.4 ps at -7.2 ps, with the
-same reference pin: the session's timing of the scan inputs, not the wires, is off by about 10 ps
-there, for a reason not yet traced (``runs/top_signoff_4.rst``).
+The sign-off run then read that scan input, on the second round's result, at -7.2 ps. The ECO
+sessions' own model of the scan inputs reads the same result at -21.7 ps, about 14.5 ps more
+pessimistic than shift mode at FF alone (which equals sign-off); the second round had left it at
++2 ps or more in that model before legalisation and routing (``runs/top_signoff_4.rst``).

@@ -69,17 +69,24 @@ Compared with ``top_signoff_3`` (the first round's result, read with the wrong p
 Likely causes and what the next run changes
 --------------------------------------------
 
-- Hold at ``scan_in[90]`` in shift. The second round repaired the scan inputs in its own session
-  to +2 ps, and the third round's session read the worst of them at +2.4 ps on the second round's
-  extracted wires, where sign-off reads -7.2 ps. So the session's model of these inputs, not the
-  wires, is about 10 ps off for partition 2. Both reference the inputs to the same pin,
-  ``g_partition_reset[2].reset_pipe[0]$_DFF_P_/CLK`` (the run's ``timing/shift/FF/effective.sdc``
-  and the ECO log's "scan inputs of partition 2: 44 held from" line). They differ in the clocks:
-  the ECO session times all three corners at once in the functional setup (``core_clk`` through
-  the phase gates), and sign-off times shift's generated clock ``shift_clk2`` at one corner, with
-  0.0145 ns of reconvergence pessimism removed on this path. Which of these gives the 10 ps is not
-  traced. The next step is to time these inputs in a session set up as sign-off's shift mode at FF
-  alone, and repair them there.
+- Hold at ``scan_in[90]`` in shift. The ECO sessions time the scan inputs in a model of their own
+  (``hold_scan_inputs_as_in_shift``: SS, TT and FF loaded at once, the functional clocks, and the
+  shift budget added as a second minimum input delay on ``g_partition_reset[2].reset_pipe[0]``'s
+  clock pin, the pin that sign-off's shift mode references too). Two scratch sessions on the
+  second round's database and its extraction (``eco3/routed.spef``, cut resistances included):
+
+  - the constraints in shift mode with FF alone read ``scan_in[90]`` at -7.1578 ps, sign-off's
+    figure to the tenth of a femtosecond;
+  - the ECO model reads the same path at -21.6926 ps, also with placement estimates in place of
+    the extraction.
+
+  So the ECO model is about 14.5 ps pessimistic here (the note in ``flow/modes.tcl`` gives 26 ps
+  of reconvergence credit that a session with several corners does not take), and the second
+  round's repair, which left this input at +2 ps or more in that model, lost about 24 ps in
+  legalisation and routing. The third round (e7fb384) repairs again on the routed wires; its
+  session, after its functional hold repair, read the worst scan input at +2.4 ps in the ECO model
+  and repaired to 4 ps. So the third round should leave this input well above zero in sign-off;
+  no sign-off run has read it yet.
 - Capture hold of 0.07 ps at a spine scan path: the third round's hold repair (6 ps margin) on
   extracted wires.
 - Slew at the phase gate's enable and at ``_154112_/Y``: the second round's ``repair_design``

@@ -86,7 +86,7 @@ CI in a fresh clone of 74bd2fe passed all 12 steps in about 37 minutes, run with
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_4.rst gives each its likely cause. In short:
 
-- `top_signoff_4`: hold -7.2 ps at FF in shift at `scan_in[90]` into partition 2. The ECO rounds repair the scan inputs in a session that reads this input at +2.4 ps, with the same reference pin as sign-off (`g_partition_reset[2].reset_pipe[0]`'s clock pin) but all three corners and the functional clocks loaded at once, where sign-off times shift's generated clock at one corner; where the 10 ps come from is not traced. Capture hold -0.07 ps at a spine scan path, and 2 pins over the slew limit at SS (the phase gate 2 enable at 0.3361 ns, `_154112_/Y` at 0.3281 ns), which the second round's slew repair left.
+- `top_signoff_4`: hold -7.2 ps at FF in shift at `scan_in[90]` into partition 2. The second ECO round had repaired it to +2 ps in its own model of the scan inputs (three corners at once, which reads this path 14.5 ps more pessimistically than shift mode at FF alone), and about 24 ps of that was lost in legalisation and routing (two scratch timing sessions on the routed result; runs/top_signoff_4.rst). The third round repairs again on the routed wires. Capture hold -0.07 ps at a spine scan path, and 2 pins over the slew limit at SS (the phase gate 2 enable at 0.3361 ns, `_154112_/Y` at 0.3281 ns), which the second round's slew repair left.
 - The third ECO round (e7fb384) repeats the second round's repairs on its extracted wires. Its first attempt found 81 slew violations (8 cells resized), 16 hold endpoints and 11 scan inputs (it read the worst at +2.4 ps) and stopped with DRT-1231; its second attempt was stopped so that sign-off could run within the session. No sign-off run has read what `make` now builds. Its databases up to `eco3/retry.odb` stay in the build cache only.
 - The top's router needs 25 to 30 GB at 8 threads and reads the whole die in each iteration: an ECO round's routing takes about 45 minutes an attempt, and each DRT-1231 costs an attempt. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB.
 - Every top layout so far was placed, clocked and routed on the partition views from before d5a3bee. A rebuild of the top from its floorplan on the corrected views, which a clean `make` does, reached global route (hold -4.3 ps, no overflow, 4,514 hold buffers in the tree stage against 3,000) and was stopped to free memory; no routed layout of it exists.
