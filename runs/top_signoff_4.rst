@@ -131,3 +131,22 @@ the partition pin), then the reset boundary into ``u_camera1/reset_n`` at -1.4 p
 -32.9 ps. Shift and capture still find 9 unconstrained endpoints, the D pins of the reset flops
 that take ``core_rst_n`` through the reset synchroniser's test-mode bypass. The check fails
 (exit 2).
+
+The project's own checks on this layout (scripts of e7fb384)
+------------------------------------------------------------
+
+- ``make check-physical-top``: 7 of 7 pass. 176 chains of 234 to 236 flops (0.85% apart), 3,777
+  hold buffers and delay cells (275.3 of 15,062.3 um2, 1.83%), 42 SLVT cells (0.04%), widest
+  channel 6.984 um, 33.65% of the M7 tracks free.
+- ``make check-shift-clocks``: passes. Group 0 skew 85.6 ps at SS and 45.7 ps at FF; closest
+  groups 891.7 ps apart at SS and 942.0 ps at FF.
+- ``make activity`` on this netlist: the painting run passed (2,984 s). The shift run's first
+  Verilator build was stopped by the out-of-memory handler during sign-off's DRC; the second
+  passed (1,727 s): 946 shift rounds, 125,274 ``scan_out`` bits compared with the traced chains
+  and 0 differ, a walking one through all 176 chains at their traced lengths, and opposite values
+  at all 176 spine crossings arrived at ``scan_out``.
+- ``make check-ir-partition check-ir-top`` on that activity: all pass. Painting is the worse
+  workload (191.45 mW against shift's 134.00 mW at the top). At 1.25 times it: top 1.126% on VDD
+  and 1.029% on VSS, partition 0.652% and 0.566%, rail totals 1.778% and 1.594% (limit 3%).
+- ``make netlist-sim`` (capture and reset simulations, and the scan shift again, on both levels)
+  was started at 03:33 and has no result in this record.

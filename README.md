@@ -36,12 +36,12 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 85.6 ps at SS and 45.7 ps at FF; closest groups 891.7 ps apart at SS and 942.0 ps at FF (passes) | `make check-shift-clocks` on `top_signoff_4`'s layout |
 | clock slew at TT, port skew | 60 ps; 50 ps | clock slew 57.66 ps (passes); port skew at most 38.9 ps on core_clk (passes) | `top_signoff_4` |
 | signal slew at SS | 0.32 ns | 2 pins over, worst 0.3361 ns at `u_clock_control.u_phase_gate2.u_icg/ENA` (miss) | `top_signoff_4` |
-| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the worse workload has not read this layout yet (see open items) | `top_signoff_4` |
+| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the worse workload (painting; shift 134.00 mW against painting's 191.45 mW at the top) passes: top 1.126% on VDD and 1.029% on VSS, partition 0.652% and 0.566%, rail totals 1.778% and 1.594% against 3%, run on this layout with the activity of its own netlist (`make check-ir-partition check-ir-top`) | `top_signoff_4` |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck ran on 280 of 1,400 windows, as the tool does at this size) | `partition_rebuild_1`, `top_signoff_4` |
 | clock-domain crossings | every crossing listed with its scheme | partition passes; top 24 of 24 | `partition_rebuild_1`, `top_signoff_4` |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top passes (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_4` |
 | coverage | 90% of lines and branches | passes at both levels | same |
-| scan shift, capture and reset simulations | pass on the final netlist | all pass on both levels' final netlists of the second layout; not yet run on `top_signoff_4`'s (sign-off's own gate-level simulation of its netlist passes 20 of 20) | `make netlist-sim` and `make scan-sim capture-sim` on `top_route_3` |
+| scan shift, capture and reset simulations | pass on the final netlist | scan shift through every chain on `top_signoff_4`'s netlist passes (946 shift rounds, 125,274 `scan_out` bits compared and 0 differ, walking one through all 176 chains of 234 to 236 flops, opposite values at all 176 spine crossings), run by `make activity-shift`; the capture and reset simulations have not run on this netlist (`make netlist-sim` was started at landing); all passed on both levels' final netlists of the second layout; sign-off's own gate-level simulation of this netlist passes 20 of 20 | `make activity-shift` on `top_signoff_4`'s layout; `make netlist-sim` on `top_route_3` |
 | flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top with sign-off's budget references: setup met everywhere (+15.4 ps at SS); hold at FF -3.7 ps in func, capture and mbist from `point_data[411]` into partition 3, which sign-off passes through the partition's view, and -11.1 ps in shift at `scan_in[90]`; 9 unconstrained reset endpoints in shift and capture (miss) | `make check-flat-timing` on `top_signoff_4` |
 
 ## Layout of the repository
@@ -78,7 +78,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `flow/chain_ends.tcl` stops when a chain's last register is a synchroniser's and the register before it can't take its place (seen in a scratch session with `csr_ack` added to the registers it keeps off chain ends), and when a swap changes any load of the two registers' outputs other than scan inputs and scan ports (seen in a scratch session on the fourth layout's first-round database with the join point of 9f0ddf1 forced); no test in the repository repeats either, since both need a routed top.
 
-CI in a fresh clone of 74bd2fe passed all 12 steps in about 37 minutes, run with `THREADS=4 SIGNOFF_JOBS=4`. Later commits change the ECO stage (a2e258d, 149f058, e7fb384) and `flow/chain_ends.tcl`, which CI does not run, the Makefile's ECO recipes, and records and documents; a CI run in a fresh clone of e90dfaf was running at this commit. CI does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
+CI in a fresh clone of e90dfaf (the scripts of e7fb384) passed all 12 steps in about 44 minutes, run with `THREADS=4 SIGNOFF_JOBS=4` beside the activity simulations. Later commits change records, documents, the pending rows and a comment in `flow/eco.tcl`. CI does not run the ECO stage or `flow/chain_ends.tcl`, and does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so. The flat timing tests of `tests/test_physical_checks.py` ran on this machine after the last change to the script and passed (4 of 4).
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
@@ -91,7 +91,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_4.r
 - The top's router needs 25 to 30 GB at 8 threads and reads the whole die in each iteration: an ECO round's routing takes about 45 minutes an attempt, and each DRT-1231 costs an attempt. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB.
 - Every top layout so far was placed, clocked and routed on the partition views from before d5a3bee. A rebuild of the top from its floorplan on the corrected views, which a clean `make` does, reached global route (hold -4.3 ps, no overflow, 4,514 hold buffers in the tree stage against 3,000) and was stopped to free memory; no routed layout of it exists.
 - Flat timing on `top_signoff_4`'s netlists: hold at FF -3.7 ps into partition 3 at `u_camera3/point_xyz_q[27]` (sign-off's view-based reading passes it; the tool's notes put flat hold inside a block 4 to 6 ps below the view's), and -11.1 ps in shift at `scan_in[90]`. Shift and capture still find 9 unconstrained endpoints, the D pins of reset flops that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound.
-- The shift workload's activity for `top_signoff_4`'s netlist: its first Verilator build was stopped by the out-of-memory handler during sign-off's DRC (its score had been raised so that it, not sign-off, would go), and a second was running at this commit; so the IR script and `make netlist-sim` have not read this layout. Verilator also counts one toggle at the window's start for every net that is high then.
+- The shift and painting workloads' activity for `top_signoff_4`'s netlist was made this session (the shift run's first Verilator build was stopped by the out-of-memory handler during sign-off's DRC, and the second passed). The IR script passes on it. `make netlist-sim` (capture, reset and a second scan shift run on both levels) was started at landing and has no result in this commit. Verilator counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
 - The painting activity for the top's own nets comes from a generated toggle monitor, because Verilator stops with an internal error (V3Localize) when it traces the top together with the bench; the partitions' activity comes from Verilator's own trace.
