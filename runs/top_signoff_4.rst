@@ -149,4 +149,4 @@ The project's own checks on this layout (scripts of e7fb384)
   workload (191.45 mW against shift's 134.00 mW at the top). At 1.25 times it: top 1.126% on VDD
   and 1.029% on VSS, partition 0.652% and 0.566%, rail totals 1.778% and 1.594% (limit 3%).
 - ``make netlist-sim`` (capture and reset simulations, and the scan shift again, on both levels)
-  was started at 03:29: every step passed (exit 0, by 03:58): scan shift, four-state reset on the netlist and the RTL for both levels, and the top's shift, capture and shift from each counter phase.
+  was started at 03:29: every step passed (exit 0, by 03:58): scan shift, four-state reset on the netlist and the RTL for both levels, and the top's shift, capture and shift (236 rounds in, two capture pulses to each of the four phase groups at counter 0, 238 rounds out).
