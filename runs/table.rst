@@ -216,3 +216,15 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 15,062
      - 99,829
+   * - top_signoff_5
+     - 743b1f0
+     - hermit_ppu
+     - ECO rounds 3 and 4 (0 router markers each), finish and GDS by ``make``, sign-off run
+       ``top_signoff_5``
+     - +16.6 at SS in func and mbist, +124.5 in shift and capture
+     - 0
+     - +0.03 at FF in shift and capture, +6.1 in func and mbist
+     - 0
+     - 0 router markers, 0 deck markers
+     - 15,074
+     - 99,990
