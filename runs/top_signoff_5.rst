@@ -87,3 +87,11 @@ The project's own checks on this layout (scripts of 743b1f0)
 - ``make netlist-sim`` on this layout's netlists (07:32 to 07:41): every step passed: scan shift on
   both levels, the four-state reset simulation on the netlist and the RTL of both levels, and the
   top's shift, capture and shift.
+- ``make activity`` on this layout's netlists (07:40 to 08:14 for painting; the shift build was
+  stopped by the out-of-memory handler beside sign-off and ran again alone, 08:14 to 08:33): both
+  pass. The scan shift: 946 shift rounds, 125,274 ``scan_out`` bits compared with the traced chains
+  and 0 differ, a walking one through all 176 chains at their traced lengths (234 to 236 flops), and
+  opposite values at all 176 spine crossings arrived at ``scan_out``.
+- ``make check-ir-partition check-ir-top`` on that activity: all pass. Painting is the worse
+  workload (191.45 mW against shift's 134.00 mW at the top). At 1.25 times it: top 1.126% on VDD and
+  1.029% on VSS, partition 0.652% and 0.566%, rail totals 1.778% and 1.594% (limit 3%).

@@ -36,12 +36,12 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 85.6 ps at SS and 45.7 ps at FF; closest groups 891.7 ps apart at SS and 942.0 ps at FF (passes) | `make check-shift-clocks` on `top_signoff_5`'s layout |
 | clock slew at TT, port skew | 60 ps; 50 ps | clock slew 57.64 ps (passes); port skew at most 40.1 ps on core_clk (passes) | `top_signoff_5` |
 | signal slew at SS | 0.32 ns | 0 pins over, worst 0.3099 ns at `place12229/Y`; capacitance worst 19.31 of 23.04 fF (passes) | `top_signoff_5` |
-| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the worse workload (painting; shift 134.00 mW against painting's 191.45 mW at the top) passes: top 1.126% on VDD and 1.029% on VSS, partition 0.652% and 0.566%, rail totals 1.778% and 1.594% against 3%, run on this layout with the activity of its own netlist (`make check-ir-partition check-ir-top`) | `top_signoff_4` |
+| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the worse workload (painting; shift 134.00 mW against painting's 191.45 mW at the top) passes: top 1.126% on VDD and 1.029% on VSS, partition 0.652% and 0.566%, rail totals 1.778% and 1.594% against 3%, run on this layout with the activity of its own netlist (`make activity check-ir-partition check-ir-top`) | `top_signoff_5` |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck ran on 280 of 1,400 windows, as the tool does at this size) | `partition_rebuild_1`, `top_signoff_5` |
 | clock-domain crossings | every crossing listed with its scheme | partition passes; top 24 of 24 | `partition_rebuild_1`, `top_signoff_5` |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top 90% and 85% in control (survivors in the run's notes) | `partition_rebuild_1`, `top_signoff_5` |
 | coverage | 90% of lines and branches | passes at both levels | same |
-| scan shift, capture and reset simulations | pass on the final netlist | scan shift through every chain on `top_signoff_4`'s netlist passes (946 shift rounds, 125,274 `scan_out` bits compared and 0 differ, walking one through all 176 chains of 234 to 236 flops, opposite values at all 176 spine crossings), run by `make activity-shift`; `make netlist-sim` on it passes too (scan shift, reset and capture simulations on both levels); all passed on both levels' final netlists of the second layout; sign-off's own gate-level simulation of this netlist passes 20 of 20 | `make activity-shift` on `top_signoff_4`'s layout; `make netlist-sim` on `top_route_3` |
+| scan shift, capture and reset simulations | pass on the final netlist | scan shift through every chain on `top_signoff_5`'s netlist passes (946 shift rounds, 125,274 `scan_out` bits compared and 0 differ, walking one through all 176 chains of 234 to 236 flops, opposite values at all 176 spine crossings), run by `make activity-shift`; `make netlist-sim` on it passes too (scan shift, reset and capture simulations on both levels); sign-off's own gate-level simulation of this netlist passes 20 of 20 | `make activity-shift` and `make netlist-sim` on `top_signoff_5`'s layout |
 | flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top with sign-off's budget references: setup and hold met in every mode and corner (setup +16.6 ps at SS, hold +3.2 ps at FF in func and mbist and +0.03 ps in shift and capture); 9 unconstrained reset endpoints in shift and capture (miss) | `make check-flat-timing` on `top_signoff_5`'s layout |
 
 ## Layout of the repository
