@@ -68,11 +68,20 @@ control (85%, at least 70%; 1 proved equivalent). The survivors, as the run name
 weaknesses of the bench.
 
 The thinnest figure is the hold of the spine scan path from ``bist_program[48]`` in shift and
-capture at FF, +0.034 ps; round 3 had left it at +0.002 ps (``runs/top_eco_4.rst``). The ECO rounds
-time the paths out of the register and test clock branches in a pass of their own, with the test
-clock muxes on phase 0 and on placement estimates rather than the extraction
-(``repair_hold_test_mode`` in ``flow/modes.tcl``); why no round gave this path more margin was not
-traced. It passes, with no margin.
+capture at FF, +0.034 ps; round 3 had left it at +0.002 ps (``runs/top_eco_4.rst``). A scratch
+session after this run, on ``5_eco4.odb`` with round 4's extraction (``eco4/eco.spef``; SS, TT and
+FF loaded, ``FLOW_GATED_CLOCKS=free``), traced why no ECO round repaired it:
+
+- with the functional constraints and the scan enable free, as the rounds' main hold repair runs,
+  the path has no check (``bist_program`` sits behind the register clock's mux, and func's crossing
+  from it has no hold check);
+- with the test clock muxes held on phase 0, as ``repair_hold_test_mode`` (``flow/modes.tcl``) holds
+  them, and the extraction: +0.034 ps, sign-off's figure (launch clock 254.3 ps, capture clock
+  346.8 ps, 16.3 ps of reconvergence credit);
+- the same with placement estimates, which is what that pass calls before it repairs: +32.3 ps.
+
+So the test-clock pass reads this path 32 ps optimistic and leaves it alone. The next round should
+time that pass on the extraction. It passes, with no margin.
 
 The project's own checks on this layout (scripts of 743b1f0)
 -----------------------------------------------------------

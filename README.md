@@ -86,7 +86,7 @@ CI in a fresh clone of a3fa71d (the scripts of 743b1f0) passed all 12 steps in a
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_5.rst and runs/top_eco_4.rst give the causes. In short:
 
-- `top_signoff_5` leaves only size open. Its thinnest figure is the hold of one spine scan path in shift and capture at FF, +0.034 ps (`bist_program[48]` to `ret_data_spine[179]`/SI): the ECO rounds repair the paths of the register and test clock branches in a pass timed on placement estimates, and why none gave this path more margin was not traced.
+- `top_signoff_5` leaves only size open. Its thinnest figure is the hold of one spine scan path in shift and capture at FF, +0.034 ps (`bist_program[48]` to `ret_data_spine[179]`/SI): the ECO rounds repair the paths of the register and test clock branches in a pass of their own, which calls placement estimates before it repairs; a scratch session on round 4's database read this path there at +32.3 ps, against +0.034 ps on the extraction, so no round buffered it. The next round should time that pass on the extraction.
 - What a clean `make` builds has no sign-off run. Every top layout so far was placed, clocked and routed on the partition views from before d5a3bee, and the signed-off ECO rounds were run on that layout. A rebuild of the top from its floorplan on the corrected views, which a clean `make` does, reached global route in an earlier run (hold -4.3 ps, no overflow, 4,514 hold buffers in the tree stage against 3,000) and was stopped to free memory; no routed layout of it exists.
 - The top's router needs 25 to 30 GB at 8 threads and reads the whole die in each iteration: an ECO round's routing takes 35 to 45 minutes an attempt, and each DRT-1231 costs an attempt (rounds 3 and 4 each needed two). Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either (the shift build was stopped by the out-of-memory handler and run again alone).
 - Flat timing fails on 9 unconstrained endpoints in shift and capture, the D pins of reset registers that take `core_rst_n` through the reset synchronizer's test-mode bypass, a port with only its max-delay bound. A trial that gave `core_rst_n` and `reg_rst_n` the test inputs' 400 ps budget on phase 0 failed sign-off's setup by 0.796 ns into `u_phase_gate2`'s enable and was withdrawn; the specification gives `core_rst_n` no budget in test mode. Its setup and hold are met everywhere, hold by +0.03 ps at FF in shift and capture.
