@@ -8,6 +8,7 @@ export THREADS
 # The detailed router gets its own thread count
 ROUTE_THREADS ?= 8
 TOP_DRT_END_ITER ?= 30
+TOP_ECO_LAST ?= 5_eco2.odb
 PYTHON_EXE ?= python3
 
 # Kit views that the GDS is streamed with
@@ -184,23 +185,15 @@ build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done f
 	$(call eco_attempts,LEVEL=$(TOP) ECO_ROUND=2 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco2)
 
 # A third round repeats the second's repairs on its routed wires, extracted the same way, and routes
-# again the nets of any violations that the second round's router left
+# again the nets of any violations that the second round's router left. The finish stage reads the
+# last round that TOP_ECO_LAST names.
 build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl
 	mkdir -p build/$(TOP)/eco3
 	LEVEL=$(TOP) DATABASE=5_eco2.odb SPEF=build/$(TOP)/eco3/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract3.log flow/extract.tcl
 	$(call eco_attempts,LEVEL=$(TOP) ECO_ROUND=3 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco3)
-
-# A fourth round repeats them on the third round's wires, with test_mode free for the slew repair,
-# so that the phase gates' enables, constant in func, are repaired too (top_signoff_4)
-build/$(TOP)/5_eco4.odb: build/$(TOP)/5_eco3.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl
-	mkdir -p build/$(TOP)/eco4
-	LEVEL=$(TOP) DATABASE=5_eco3.odb SPEF=build/$(TOP)/eco4/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
-	  -log build/$(TOP)/extract4.log flow/extract.tcl
-	$(call eco_attempts,LEVEL=$(TOP) ECO_ROUND=4 CORNERS="SS TT FF" FLOW_GATED_CLOCKS=free DRT_END_ITER=$(TOP_DRT_END_ITER),build/$(TOP)/eco4)
-
-build/$(TOP)/final.odb: build/$(TOP)/5_eco4.odb flow/finish.tcl flow/check_supplies.tcl
-	LEVEL=$(TOP) FINISH_INPUT=5_eco4.odb openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
+build/$(TOP)/final.odb: build/$(TOP)/$(TOP_ECO_LAST) flow/finish.tcl flow/check_supplies.tcl
+	LEVEL=$(TOP) FINISH_INPUT=$(TOP_ECO_LAST) openroad -exit -no_init -threads $(THREADS) -log build/$(TOP)/finish.log flow/finish.tcl
 
 # The top's GDS takes each partition's layout from the partition's own GDS
 build/$(TOP)/final.gds: build/$(TOP)/final.odb build/$(PARTITION)/final.gds flow/stream_gds.py

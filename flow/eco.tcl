@@ -6,14 +6,14 @@
 # sign-off extracts them, and the typical corner as well. Before its repairs it also moves
 # synchronisers' registers off the chain ends (flow/chain_ends.tcl) and splits the clock leaves
 # whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there).
-# Round 3 (ECO_ROUND=3) repeats round 2's repairs on round 2's routed wires, extracted the same way,
-# and routes again the nets of any violations that round 2's router left. Round 4 (ECO_ROUND=4)
-# repeats them once more on round 3's wires, with test_mode free for the slew repair and more hold
-# margin into the partitions. Round 2 legalises and times its new buffers on estimated wires. On the fourth layout round 2 left a scan input that
-# sign-off read at -7.2 ps in shift at FF, a capture path at -0.07 ps and two slew misses at SS
-# (top_signoff_4). Round 2 had left that input at +2 ps or more in its own model of the scan inputs
-# (three corners at once, 14.5 ps more pessimistic there than shift at FF alone); on its routed
-# wires the same model reads -21.7 ps.
+# From round 2 on, test_mode is free for the slew repair and the paths into the partitions get more
+# hold margin. Round 3 (ECO_ROUND=3) repeats round 2's repairs on round 2's routed wires, extracted
+# the same way, and routes again the nets of any violations that round 2's router left.
+#
+# On the fourth layout these repairs came one round at a time (rounds 2 to 4 of 743b1f0). Its round
+# 2 timed the test-clock pass and the scan inputs on placement estimates and left a scan input that
+# sign-off read at -7.2 ps in shift at FF (top_signoff_4): its own model read that input at +2 ps
+# or more, and the same model on the routed wires at -21.7 ps. Both passes now keep the extraction.
 #
 # A route that stops with DRT-1231 is tried again in a new session (ECO_ATTEMPT=2 and on, from the
 # Makefile): this session clears the stopped cell's wires, writes the database as it stood before
@@ -121,44 +121,45 @@ if {$level eq "hermit_ppu"} {
 
     # Slew on the routed wires. top_signoff_2 read 108 pins over the 0.32 ns limit at SS (up to
     # 0.415 ns) that the estimates before routing had not shown.
-    # From round 4, test_mode is free for this repair too. With it held at 0 the phase gates'
-    # enables are constants, and repair_design passes a constant net by: rounds 2 and 3 left
-    # u_phase_gate2's enable at 0.3361 ns, which sign-off reads in every mode (top_signoff_4), and
-    # a scratch session on round 2's wires repaired it only once test_mode was free.
-    if {$round >= 4} {
+    # From round 2, test_mode is free for this repair too. With it held at 0 the phase gates'
+    # enables are constants, and repair_design passes a constant net by: on the fourth layout
+    # rounds 2 and 3 left u_phase_gate2's enable at 0.3361 ns, which sign-off reads in every mode
+    # (top_signoff_4), and a scratch session on round 2's wires repaired it only once test_mode
+    # was free.
+    if {$round >= 2} {
         unset_case_analysis [get_ports test_mode]
     }
     repair_design -slew_margin 15 -cap_margin 10
-    if {$round >= 4} {
+    if {$round >= 2} {
         set_case_analysis 0 [get_ports test_mode]
     }
 }
-# From round 4, paths into the partitions get 8 ps more hold uncertainty at the partitions' clock
+# From round 2, paths into the partitions get 8 ps more hold uncertainty at the partitions' clock
 # pins (16 ps against the constraints' 8). Flat timing on top_signoff_4 read the path from
 # point_data[411] into partition 3 at -3.7 ps at FF, where a scratch session at FF alone on round
 # 2's wires read the same path through the partition's view (at u_camera3/point_data[27]) at
 # +6.3 ps; the sign-off tool's notes put flat hold inside a block 4 to 6 ps below the view's. That
 # session counted 11 partition inputs under 8 ps of hold slack at FF.
-set partition_clock_pins [expr {$round >= 4 && $level eq "hermit_ppu" ? [get_pins -quiet u_camera*/clk] : {}}]
+set partition_clock_pins [expr {$round >= 2 && $level eq "hermit_ppu" ? [get_pins -quiet u_camera*/clk] : {}}]
 if {[llength $partition_clock_pins] > 0} {
     set_clock_uncertainty -hold 16 $partition_clock_pins
 }
 repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-repair_hold_test_mode $eco_margin -placement
+repair_hold_test_mode $eco_margin ""
 if {[llength $partition_clock_pins] > 0} {
     unset_clock_uncertainty -hold $partition_clock_pins
 }
 
-# Round 2 at the top: scan inputs as shift times them (flow/modes.tcl), last, since the added input
-# delays stay in the session. On the fourth layout with the corrected partition views, sign-off
+# From round 2 at the top: scan inputs as shift times them (flow/modes.tcl), last, since the added
+# input delays stay in the session. On the fourth layout with the corrected partition views, sign-off
 # read scan_in[145] at -18.0 ps in shift at FF (-8.2 ps at TT), and this session read -19.0 ps
 # for the worst scan input: it is about as exact as shift's own session here, so these inputs get
 # a small positive margin (not the 26 ps of pessimism that the note in flow/modes.tcl gives, which
 # was read with the earlier partition views).
 if {$round >= 2 && $level eq "hermit_ppu"} {
     hold_scan_inputs_as_in_shift
-    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : ($round == 2 ? 2 : 4)}]
+    set scan_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : 4}]
     puts "eco: scan inputs as in shift, worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before, margin $scan_margin ps"
     repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 1
 }

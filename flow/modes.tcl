@@ -22,7 +22,10 @@ proc free_mode_pins {} {
 # of the reg_clk and tck branches are repaired too. The muxes' select pins are held here rather
 # than test_mode, because test_mode also holds the phase gates' test enables at 1, and OpenSTA
 # passes no edge through a gate held open that way. The test modes' port budgets can't be read
-# again in a session that has read func's, so port paths are left out of this pass.
+# again in a session that has read func's, so port paths are left out of this pass. With
+# parasitics empty the pass keeps the session's parasitics (the ECO stage's extraction): on the
+# fourth layout's round 4 the pass estimated placement wires first and read the spine scan path
+# from bist_program[48] at +32.3 ps, against +0.034 ps on the extraction (top_signoff_5).
 proc repair_hold_test_mode {margin parasitics} {
     if {$::level ne "hermit_ppu"} {
         return
@@ -37,7 +40,9 @@ proc repair_hold_test_mode {margin parasitics} {
     set_case_analysis 0 $selects_n
     set_false_path -hold -from [all_inputs]
     set_false_path -hold -to [all_outputs]
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
     report_worst_slack -min -digits 3
     repair_timing -hold -hold_margin $margin -max_buffer_percent 10
     unset_path_exceptions -hold -from [all_inputs]
