@@ -236,9 +236,13 @@ if {$mode in {func mbist}} {
 # Asynchronous resets
 # Each asserts asynchronously and is released through a two-flop synchronizer, so its
 # path is bounded to one core period and has no hold check.
-set resets [get_ports {core_rst_n reg_rst_n}]
 if {$mode in {func mbist}} {
-    lappend resets [get_ports trst_n]
+    set resets [get_ports {core_rst_n reg_rst_n trst_n}]
+    set_max_delay 1000 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+} else {
+    # Test mode bypasses both synchronizers, so the tester holds core_rst_n and reg_rst_n high
+    # while test_mode is 1 (Hermit-PPU interface, section Scan); the block is reset beforehand
+    # in the functional mode.
+    set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 }
-set_max_delay 1000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

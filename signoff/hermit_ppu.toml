@@ -88,18 +88,6 @@ from = ["trst_n"]
 to = ["u_tap.state", "u_tap.instruction", "bist_enable", "bist_start", "tdo"]
 reason = "the TAP's own asynchronous reset, so that it resets without tck as the interface requires; with TMS high while trst_n rises, each of these registers takes its reset value on the next tck edge as well, so the release may meet any edge"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizer, so the tester drives core_rst_n straight into the registers and, through the clock controller, the phase clock gate enables"
-
-[[crossing]]
-scheme = "other"
-from = ["reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizer and puts the register side on phase 0, so the tester drives reg_rst_n straight into its registers"
-
 # Register port
 [[crossing]]
 scheme = "synchroniser"
