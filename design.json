@@ -106,7 +106,9 @@
       "+test=passes",
       "+test=odometry",
       "+test=resets",
-      "+test=tap"
+      "+test=tap",
+      "+test=view",
+      "+test=sparse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -789,6 +789,134 @@ def nearest_depth(case: Case, context: model.FrameContext, camera: int, depth_un
     return None
 
 
+def view_rig() -> List[CameraMount]:
+    """The surround cameras turned by two places, so that planes 0 and 1 of each camera register
+    take the coefficient signs that the surround order gives the opposite camera."""
+    rig = surround_rig()
+    return rig[2:] + rig[:2]
+
+
+def plane_sum(plane: model.Plane, staged: Tuple[int, int, int]) -> int:
+    return plane.a * staged[0] + plane.b * staged[1] + plane.c * staged[2] + plane.d
+
+
+def staged_at(context: model.FrameContext, point: Sequence[int], timestamp: int) -> Tuple[int, int, int]:
+    beat = model.RadarBeat(data=model.radar_word(point[0], point[1], point[2], timestamp & model.MASK32),
+                           last=False)
+    return context.stage(beat)[0]
+
+
+def capture_point(context: model.FrameContext, staged: Tuple[int, int, int], timestamp: int):
+    """The radar position that motion compensation moves exactly onto staged, if there is one."""
+    point = list(staged)
+    for _ in range(8):
+        moved = staged_at(context, point, timestamp)
+        if moved == staged:
+            return point
+        point = [value + want - got for value, want, got in zip(point, staged, moved)]
+    return None
+
+
+def nearest_sum(plane: model.Plane, inside: bool) -> int:
+    """The plane sum nearest to zero on one side. Sums step by the coefficients' common divisor."""
+    step = math.gcd(plane.a, plane.b, plane.c)
+    lowest = plane.d % step
+    return lowest if inside else lowest - step
+
+
+def plane_solutions(plane: model.Plane, near: Tuple[float, float, float], value: int, reach: int = 70):
+    """Integer positions with a plane sum of exactly value, nearest to near first.
+
+    The coordinate with the smallest nonzero coefficient is solved for, the other two are
+    stepped over a window around near.
+    """
+    coefficients = (plane.a, plane.b, plane.c)
+    solved = min((index for index in range(3) if coefficients[index]), key=lambda index: abs(coefficients[index]))
+    free = [index for index in range(3) if index != solved]
+    centre = [round(value_near) for value_near in near]
+    found = []
+    for first in range(centre[free[0]] - reach, centre[free[0]] + reach + 1):
+        for second in range(centre[free[1]] - reach, centre[free[1]] + reach + 1):
+            rest = value - plane.d - coefficients[free[0]] * first - coefficients[free[1]] * second
+            if rest % coefficients[solved]:
+                continue
+            position = [0, 0, 0]
+            position[free[0]] = first
+            position[free[1]] = second
+            position[solved] = rest // coefficients[solved]
+            distance = sum((position[index] - near[index]) ** 2 for index in range(3))
+            found.append((distance, tuple(position)))
+    found.sort()
+    return [position for _, position in found]
+
+
+def boundary_point(case: Case, context: model.FrameContext, camera: int, plane_index: int, value: int,
+                   timestamp: int) -> Optional[model.RadarBeat]:
+    """A point whose staged position gives exactly value in one plane of a camera, inside its other planes."""
+    mount = case.rig[camera]
+    planes = context.geometries[camera].planes
+    plane = planes[plane_index]
+    normal = (plane.a, plane.b, plane.c)
+    weight = sum(component * component for component in normal)
+    for depth in (12.0, 8.0, 18.0, 25.0):
+        start = staged_at(context, [round(METRE * component) for component in mount.to_vehicle((0.0, 0.0, depth))],
+                          timestamp)
+        step = (plane_sum(plane, start) - value) / weight
+        near = tuple(component - step * direction for component, direction in zip(start, normal))
+        for staged in plane_solutions(plane, near, value)[:40]:
+            others = all(other.holds(staged) for index, other in enumerate(planes) if index != plane_index)
+            if not others:
+                continue
+            point = capture_point(context, staged, timestamp)
+            if point is None:
+                continue
+            beat = model.RadarBeat(data=model.radar_word(point[0], point[1], point[2], timestamp & model.MASK32,
+                                                         rcs=case.rng.randrange(-2048, 2048)),
+                                   last=False)
+            found, mask = context.stage(beat)
+            if found == staged and (mask >> camera) & 1 == int(value >= 0):
+                return beat
+    return None
+
+
+def build_view() -> Case:
+    """Points on both sides of every field-of-view plane, and a few painted points of each camera."""
+    start_time = 0x3D6A_1C00 + 0x5B
+    rig = view_rig()
+    jobs = [(camera, "plane", (plane_index, inside)) for camera in range(model.CAMERAS)
+            for plane_index in range(4) for inside in (True, False)]
+    jobs += [(camera, "inside", index) for camera in range(model.CAMERAS) for index in range(6)]
+    window = exposure_window(start_time, rig, 23 * len(jobs))
+    case = Case("view", 59, surround_trajectory(start_time), rig, window)
+    rng = case.rng
+    rng.shuffle(jobs)
+    context = case.context(start_time)
+
+    beats = []
+    for camera, kind, value in jobs:
+        timestamp = start_time + 23 * len(beats)
+        if kind == "plane":
+            plane_index, inside = value
+            target = nearest_sum(context.geometries[camera].planes[plane_index], inside)
+            beat = boundary_point(case, context, camera, plane_index, target, timestamp)
+            if beat is None:
+                raise ValueError(f"view: no point at {target} in plane {plane_index} of camera {camera}")
+        else:
+            mount = case.rig[camera]
+            while True:
+                target = (rng.uniform(100, 1820), rng.uniform(40, 980))
+                depth = rng.uniform(5.0, 40.0)
+                vehicle = mount.to_vehicle(mount.ray(target[0], target[1], depth))
+                world = case.trajectory.to_world(vehicle, mount.group_time(start_time, target[1]))
+                beat = case.beat(world, timestamp)
+                mask, projections = context.evaluate(beat)
+                if camera in projections and projections[camera].painted:
+                    break
+        beats.append(beat)
+    case.add_frame(beats)
+    return case
+
+
 def build_passes() -> Case:
     """One-, two- and three-pass points of every camera in one frame, one camera with its own guess."""
     start_time = 0x1C0F_E000 + 0x2D0
@@ -910,6 +1038,7 @@ BUILDERS = {
     "edges": build_edges,
     "passes": build_passes,
     "odometry": build_odometry,
+    "view": build_view,
 }
 
 

@@ -22,6 +22,7 @@ module csr_master (
   int unsigned accesses = 0;
   int unsigned longest_access = 0;
   logic ack_seen = 1'b0;
+  bit watch = 1'b1;
 
   initial begin
     csr_we = 1'b0;
@@ -112,8 +113,12 @@ module csr_master (
   endtask
 
   // Acknowledge rules
+  // In test mode the port runs on phase 0 and its flops may be scan chains, so
+  // the bench stops watching from test mode to the register reset after it.
   always @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!watch) begin
+      reset_edges <= 0;
+    end else if (!reg_rst_n) begin
       if (reset_edges < 2) reset_edges <= reset_edges + 1;
       if (reset_edges >= 1 && csr_ack) fail("csr_ack high while reg_rst_n is low");
     end else begin

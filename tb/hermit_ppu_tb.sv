@@ -44,6 +44,7 @@ module hermit_ppu_tb;
   localparam int ReadyHoldCycles = 8;
   localparam longint StallLimit = 30000;
   localparam int SweepCycles = 24;
+  localparam int SparseGapCycles = 40;
 
   // Clocks and resets
   real core_period_ns = 1.0;
@@ -199,6 +200,7 @@ module hermit_ppu_tb;
 
   // Traffic state
   bit random_timing = 1'b0;
+  bit sparse_radar = 1'b0;
   bit random_ready = 1'b0;
   bit late_map = 1'b0;
   logic [31:0] unmarked_maps = '0;
@@ -286,7 +288,10 @@ module hermit_ppu_tb;
 
   // Core reset rules: outputs quiet from the second edge of a core reset to
   // the eighth edge after its release, and no transfer in that time.
+  // scan_phase leaves a register, so it may stay high for a cycle after
+  // test_mode falls.
   realtime core_change_time = 0.0;
+  logic test_mode_before = 1'b0;
   int unsigned core_low_edges = 0;
   int unsigned core_high_edges = 1000;
   always @(posedge core_clk) begin
@@ -299,9 +304,11 @@ module hermit_ppu_tb;
         core_low_edges = 0;
         if (core_high_edges < 1000) core_high_edges = core_high_edges + 1;
         if (core_high_edges <= ReadyHoldCycles) check_quiet("in the 8 cycles after core_rst_n");
-        if (core_high_edges > ReadyHoldCycles && scan_phase) fail("scan_phase high outside test mode");
+        if (core_high_edges > ReadyHoldCycles && scan_phase && !test_mode && !test_mode_before)
+          fail("scan_phase high outside test mode");
       end
     end
+    test_mode_before = test_mode;
   end
 
   // A reset edge that falls on a clock edge has no defined first cycle, so it
@@ -563,11 +570,18 @@ module hermit_ppu_tb;
   endtask
 
   // Radar stream. A lead frame is one empty beat with the case's first
-  // timestamp, so its poses read the same odometry entries as the case.
+  // timestamp, so its poses read the same odometry entries as the case. A
+  // sparse stream idles up to 40 cycles before each beat, so the intake's
+  // odometry reads land between and on the pose interpolator's.
   task automatic drive_radar();
     int gap;
     for (int i = lead_frame ? -1 : 0; i < int'(case_beats); i++) begin
-      if (random_timing && random_below(4) == 0) begin
+      if (sparse_radar) begin
+        repeat (random_below(SparseGapCycles)) begin
+          @(negedge core_clk);
+          radar_tvalid = 1'b0;
+        end
+      end else if (random_timing && random_below(4) == 0) begin
         gap = 1 + random_below(4);
         repeat (gap) begin
           @(negedge core_clk);
@@ -1317,6 +1331,72 @@ module hermit_ppu_tb;
     run_pass();
 
     inject_memory_faults();
+    check_scan_enable();
+  endtask
+
+  // Scan enable
+  // In capture the top runs on phase 0 alone, one pulse a counter round. With
+  // radar_tvalid held high on empty beats without radar_tlast, which are
+  // dropped, radar_tready toggles at every phase 0 pulse and shows which
+  // rounds pulsed. Shift rounds are not judged, because in a netlist the top's
+  // flops then shift their chains. For the same reason the block is reset
+  // after test mode.
+  task automatic sample_round(output logic ready);
+    do @(negedge core_clk); while (!scan_phase);
+    ready = radar_tready;
+  endtask
+
+  task automatic check_scan_enable();
+    logic ready [8];
+
+    // functional reset first, then test mode with trst_n held low
+    trst_n = 1'b0;
+    u_tap.park();
+    fork
+      pulse_core_reset();
+      pulse_reg_reset();
+    join
+    wait_core_ready();
+    u_csr.watch = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (4) sample_round(ready[0]);
+    @(negedge core_clk);
+    radar_tvalid = 1'b1;
+    radar_tdata = 128'h1 << 120;
+    radar_tlast = 1'b0;
+    repeat (2) sample_round(ready[0]);
+
+    // capture pulses in every round
+    for (int round = 1; round < 4; round++) begin
+      sample_round(ready[round]);
+      if (ready[round] == ready[round-1]) fail($sformatf("capture round %0d without a phase 0 pulse", round));
+    end
+
+    // Raised in the counter 0 cycle, scan_en is taken at the wrap that ends
+    // this round. The next round runs in capture, the two after it are closed.
+    scan_en = 1'b1;
+    for (int round = 4; round < 7; round++) sample_round(ready[round]);
+    if (ready[4] == ready[3]) fail("no phase 0 pulse in the round after scan_en rose");
+    if (ready[5] != ready[4]) fail("phase 0 pulsed in the first closed round after scan_en rose");
+    if (ready[6] != ready[5]) fail("phase 0 pulsed in the second closed round after scan_en rose");
+
+    // back to capture, out of test mode and reset
+    scan_en = 1'b0;
+    repeat (8) sample_round(ready[7]);
+    @(negedge core_clk);
+    radar_tvalid = 1'b0;
+    test_mode = 1'b0;
+    fork
+      pulse_core_reset();
+      pulse_reg_reset();
+    join
+    u_csr.watch = 1'b1;
+    trst_n = 1'b1;
+    wait_core_ready();
+    check_reset_values(1'b0);
+    idcode_after_reset();
+    $display("scan enable: capture pulses every round, two closed rounds before shift");
   endtask
 
   // Three passes of the frames case, so that frame numbers pass 15. Camera
@@ -1360,6 +1440,7 @@ module hermit_ppu_tb;
     case (test_name)
       "resets": case_name = "passes";
       "tap": case_name = "edges";
+      "sparse": case_name = "odometry";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1390,9 +1471,16 @@ module hermit_ppu_tb;
         random_ready = 1'b1;
         run_frames();
       end
-      "passes": begin
+      "passes", "view": begin
         random_timing = 1'b1;
         random_ready = 1'b1;
+        apply_registers(1'b1, 1'b1);
+        run_pass();
+      end
+      "sparse": begin
+        random_timing = 1'b1;
+        random_ready = 1'b1;
+        sparse_radar = 1'b1;
         apply_registers(1'b1, 1'b1);
         run_pass();
       end
