@@ -228,3 +228,27 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 15,074
      - 99,990
+   * - top_route_6
+     - 151ad64
+     - hermit_ppu
+     - fifth layout, rebuilt from the floorplan by ``make`` on the corrected partition views; global
+       route (flow's estimates, propagated clocks)
+     - 0
+     - 0
+     - -4.3
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - top_signoff_6
+     - 93a6e93
+     - hermit_ppu
+     - fifth layout: detailed route (0 router markers), ECO rounds 1 and 2 (0 router markers each),
+       finish and GDS by ``make``, sign-off run ``top_signoff_6`` (SIGNOFF FAIL on crossings)
+     - +4.3 at SS in func and mbist, +105.6 in shift and capture
+     - 0
+     - +4.6 at FF in every mode
+     - 0
+     - 0 router markers, 0 deck markers
+     - 15,248
+     - 102,359

@@ -69,6 +69,13 @@ what = "constant_output"
 names = ["paint_tdata[126]"]
 reason = "bit 126 of a painted record is reserved and 0 (interface, painted record)"
 
+# Scan outputs outside shift, ahead of the entries that would take a chain end
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last register of each chain drives its scan_out pin; outside shift nothing reads scan_out, so it does not matter which clock the chain's last register is on"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -108,13 +115,6 @@ reason = "the request fields are loaded with the rising request level and held u
 scheme = "qualified"
 from = ["u_register_port.core_rdata"]
 reason = "read data is loaded with the response and held until the next request; the register side takes it when it first sees the synchronized done level"
-
-# Scan outputs outside shift
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "the last register of each chain drives its scan_out pin; outside shift nothing reads scan_out, so it does not matter which clock the chain's last register is on"
 
 # TAP and memory BIST
 [[crossing]]
