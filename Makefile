@@ -249,7 +249,7 @@ ACTIVITY_SCOPE ?= hermit_ppu_tb/dut
 PARTITION_SCOPE ?= $(ACTIVITY_SCOPE)/u_camera0
 CHECK_DIR := build/checks
 .PHONY: check-physical check-physical-partition check-physical-top check-shift-clocks check-ir-partition check-ir-top \
-	check-flat-timing check-flat-timing-partition test-physical
+	check-flat-timing check-flat-timing-partition check-scan-inputs test-physical
 
 check-physical-partition: $(KIT_DIR)/.done
 	openroad -exit -no_init -python flow/checks/physical.py $(PARTITION_DB)
@@ -275,6 +275,11 @@ check-flat-timing: $(KIT_DIR)/.done
 	python3 flow/checks/flat_timing.py --design $(TOP) --level $(TOP)=build/signoff/$(TOP) \
 	  --level $(PARTITION)=build/signoff/$(PARTITION) --references --out $(CHECK_DIR)/flat_timing
 
+# The premise of the functional modes' setup false path from the scan inputs, on the same netlists
+check-scan-inputs: $(KIT_DIR)/.done
+	python3 flow/checks/scan_inputs.py --design $(TOP) --level $(TOP)=build/signoff/$(TOP) \
+	  --level $(PARTITION)=build/signoff/$(PARTITION) --modes func,mbist --out $(CHECK_DIR)/scan_inputs
+
 check-flat-timing-partition: $(KIT_DIR)/.done
 	python3 flow/checks/flat_timing.py --design $(PARTITION) --level $(PARTITION)=build/signoff/$(PARTITION) \
 	  --out $(CHECK_DIR)/flat_timing
@@ -282,7 +287,7 @@ check-flat-timing-partition: $(KIT_DIR)/.done
 # Every check runs even after one fails; the partition's IR result feeds the top's
 check-physical:
 	status=0; \
-	for target in check-physical-partition check-physical-top check-shift-clocks check-ir-partition check-ir-top check-flat-timing; do \
+	for target in check-physical-partition check-physical-top check-shift-clocks check-ir-partition check-ir-top check-flat-timing check-scan-inputs; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -187,6 +187,15 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ports_clock -max 400 [get_ports scan_out*]
     set_output_delay {*}$ports_clock -min 0 [get_ports scan_out*]
 }
+if {$mode in {func mbist}} {
+    # scan_en is held at 0 in these modes, and every endpoint that a scan input reaches is the SI
+    # pin of a scan flop, which the flop does not read while its SE pin is 0, so the scan inputs
+    # have no setup check here; their hold check stays. flow/checks/scan_inputs.py proves this
+    # premise on the final netlists of both levels in these two modes, from each endpoint cell's
+    # Liberty function with the mode's constants on its other pins (make check-scan-inputs), and
+    # fails in shift, where SE is 1, and on a scan input that reaches a D pin.
+    set_false_path -setup -from [get_ports scan_in*]
+}
 
 # Registered scan enable in the test modes
 # The clock controller changes it only at a counter wrap, with every gate closed for the round

@@ -476,7 +476,7 @@ While the BIST enable bit is set the memories belong to the BIST, and the data p
 Scan
 ----
 
-``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[44k+j]`` through camera k and then through a segment of the top to ``scan_out[44k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change.
+``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[44k+j]`` through camera k and then through a segment of the top to ``scan_out[44k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change. Outside test mode, with ``scan_en`` low, nothing reads ``scan_in``: its only loads are the scan inputs of scan flops, which select their functional data, so the functional and BIST modes time no setup from it and keep its hold check.
 
 In test mode the register port and the TAP run on phase 0: the tester drives ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``, ``tms`` and ``tdi`` and samples ``csr_ack``, ``csr_rdata`` and ``tdo`` on phase 0, and holds ``trst_n`` low for as long as ``test_mode`` is 1, so that the TAP stays in Test-Logic-Reset. Test mode bypasses the core and register reset synchronizers, so the tester also holds ``core_rst_n`` and ``reg_rst_n`` high while ``test_mode`` is 1. The block is reset in the functional mode before ``test_mode`` rises. The registers that ``trst_n`` resets (state, instruction, BIST enable and start, and ``tdo``) are on no scan chain; the TAP's other registers are scanned on phase 0. Memory BIST runs in the functional mode.
 

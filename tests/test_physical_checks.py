@@ -278,6 +278,51 @@ def test_flat_timing_two_references_for_one_clock_fail(folder):
     assert "counts clk from both r1/CLK and r2/CLK" in result.stdout
 
 
+# The premise of the scan inputs' setup false path, on a two-level case with scan flops
+
+SCAN = CASES / "scan_inputs"
+
+
+def scan_inputs(folder, modes, top=SCAN / "scan_top"):
+    return run([sys.executable, CHECKS / "scan_inputs.py", "--design", "scan_top", "--level", f"scan_top={top}",
+                "--level", f"scan_block={SCAN / 'scan_block'}", "--sdc", SCAN / "scan_top.sdc", "--modes", modes,
+                "--out", folder / "scan_inputs"])
+
+
+@needs(KIT, tool="sta")
+def test_scan_inputs_unread_with_scan_en_low(folder):
+    result = scan_inputs(folder, "func")
+    assert result.returncode == 0
+    assert verdicts(result.stdout) == {"scan inputs func": "PASS"}
+    assert "2 ports reach 2 endpoints" in result.stdout
+
+
+@needs(KIT, tool="sta")
+def test_scan_inputs_read_with_scan_en_high_fail(folder):
+    result = scan_inputs(folder, "shift")
+    assert result.returncode == 1
+    assert verdicts(result.stdout)["scan inputs shift"] == "FAIL"
+    assert "u_block/u_first/SI is read in this mode" in result.stdout
+
+
+@needs(KIT, tool="sta")
+def test_scan_input_into_a_d_pin_fails(folder):
+    result = scan_inputs(folder, "func", SCAN / "scan_leak")
+    assert result.returncode == 1
+    assert verdicts(result.stdout)["scan inputs func"] == "FAIL"
+    assert "u_out/D is read in this mode" in result.stdout
+
+
+@needs(KIT, tool="sta")
+def test_scan_inputs_matching_no_port_fail(folder):
+    result = run([sys.executable, CHECKS / "scan_inputs.py", "--design", "scan_top",
+                  "--level", f"scan_top={SCAN / 'scan_top'}", "--level", f"scan_block={SCAN / 'scan_block'}",
+                  "--sdc", SCAN / "scan_top.sdc", "--modes", "func", "--ports", "test_in*",
+                  "--out", folder / "scan_inputs_none"])
+    assert result.returncode == 1
+    assert "no port matches" in result.stdout
+
+
 # Workload activity: the window cut from a simulator's SAIF, and the IR check on bad activity files
 
 sys.path.insert(0, str(ROOT / "tests" / "netlist"))
