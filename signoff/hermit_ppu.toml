@@ -76,6 +76,14 @@ from = ["*"]
 to = ["scan_out"]
 reason = "the last register of each chain drives its scan_out pin; outside shift nothing reads scan_out, so it does not matter which clock the chain's last register is on"
 
+# Scan inputs in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_camera*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_en is 0 in these modes and every load of scan_in is a scan flop's SI pin, which the flop does not read then, so the constraints time no setup from scan_in here (make check-scan-inputs proves this on the final netlists)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
