@@ -252,3 +252,16 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 15,248
      - 102,359
+   * - top_signoff_7
+     - ec27bb2
+     - hermit_ppu
+     - fifth layout with the scan inputs' setup false path in func and mbist: whole run on 192cea1
+       (SIGNOFF FAIL on crossings, 20 of 22), crossings alone on ec27bb2 (23 of 23), whole run on
+       ec27bb2 cut off by a machine replacement
+     - +4.3 at SS in func and mbist
+     - 0
+     - +4.6 at FF in every mode
+     - 0
+     - 0 router markers, 0 deck markers
+     - 15,248
+     - 102,359

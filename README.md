@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Routed top of the fifth layout, built by make from its floorplan (top_signoff_6): four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_6` (runs/top_signoff_6.rst), on the fifth layout, which ends in SIGNOFF FAIL: 27 checks pass, size stays open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and crossings fails on one item, a chain that ends on a register port register and was taken by the wrong crossing entry. With the entries reordered, the crossings check alone passes 22 of 22 on this layout. Slack passes in every mode and corner (setup +4.3 ps at SS, hold +4.6 ps at FF), and so do electrical (worst slew 0.3097 ns against 0.32 ns), clocks (clock slew 53.08 ps at TT, port skew 46.1 ps against 50 ps), DRC, LVS, equivalence and IR drop (1.472% and 1.5331%). The project's flat timing check fails setup in func and mbist at SS by 29.8 ps on one scan input path that sign-off's view-based timing meets (open items).
+**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run with a verdict is the one on 192cea1 in runs/top_signoff_7.rst, on the fifth layout: SIGNOFF FAIL with 27 checks passed, size open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and crossings at 20 of 22, because the new setup false path on the scan inputs in the functional modes made sign-off read those 176 paths as asynchronous. The crossing entry of ec27bb2 lists them, and the crossings check alone on the fifth layout then passes 23 of 23. A whole run on ec27bb2 had passed 18 checks, slack and crossings among them, when the machine was replaced, so it has no verdict. Slack passes in every mode and corner (setup +4.3 ps at SS, hold +4.6 ps at FF), and so do electrical (worst slew 0.3097 ns against 0.32 ns), clocks (clock slew 53.08 ps at TT, port skew 46.1 ps against 50 ps), DRC, LVS, equivalence and IR drop (1.472% and 1.5331%). The build folder was lost with the machine, and the layout is being built again by `make` from ec27bb2; until that build has its sign-off run, the top's figures below are the fifth layout's.
 
 The fifth layout is the first that a clean `make` builds: the top from its floorplan on the corrected partition views, with the RTL of 61fde85, the layout scripts of 151ad64, the constraints of d8b14d3 and the bench of 93a6e93 (runs/top_route_6.rst). The partition's layout, GDS and views were not rebuilt for it: they are those of `partition_rebuild_1`, built by `make`, and the run's command line held them, the top's synthesized netlist and the constraints (whose change touches only the test modes, which no flow stage reads) with make's `-o`. Its ECO stage has two rounds. The second takes all the repairs that the fourth layout's rounds 2 to 4 found one at a time (runs/top_eco_4.rst), and its test-clock hold pass and scan-input pass now time the extracted wires, since on the fourth layout the first read the spine scan path from `bist_program[48]` at +32.3 ps on placement estimates against +0.034 ps on the extraction. The fourth layout's record stands in runs/top_signoff_5.rst (SIGNOFF OPEN, only size open), and its figures are replaced below.
 
@@ -34,13 +34,14 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 55.4 ps at SS and 27.8 ps at FF; closest groups 884.0 ps apart at SS and 940.8 ps at FF (passes) | `make check-shift-clocks` on `top_signoff_6`'s layout |
 | clock slew at TT, port skew | 60 ps; 50 ps | clock slew 53.08 ps (passes); port skew at most 46.1 ps on core_clk at SS (passes) | `top_signoff_6` |
 | signal slew at SS | 0.32 ns | 0 pins over, worst 0.3097 ns at `place12338/Y`; capacitance worst 18.67 of 23.04 fF (passes) | `top_signoff_6` |
-| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.472% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the worse workload has not run on this layout; on the fourth layout (`top_signoff_5`) it passed at 1.126% and 1.029% at the top, rail totals 1.778% and 1.594% | `top_signoff_6`; script: `top_signoff_5` |
+| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.472% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the painting workload, the worse one: partition 0.652% and 0.566% (limit 1.00%), top 0.955% and 1.029% (limit 2.00%), rail totals 1.607% and 1.594% against 3% (passes) | `top_signoff_6`; script: runs/top_signoff_7.rst (fifth layout, scripts of 94a5145) |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck ran on 280 of 1,400 windows, as the tool does at this size) | `partition_rebuild_1`, `top_signoff_6` |
-| clock-domain crossings | every crossing listed with its scheme | partition passes; top **21 of 22** in the whole run (miss: chain 169 ends on `u_register_port.held_wdata[15]`), 22 of 22 in the check alone with the `scan_out` entry first | `partition_rebuild_1`, `top_signoff_6`, `build/signoff_probe/crossings_order` |
+| clock-domain crossings | every crossing listed with its scheme | partition passes; top **20 of 22** in the whole run on 192cea1 (miss: the 176 scan input paths that its setup false path makes asynchronous in func and mbist), 23 of 23 in the check alone with the entry of ec27bb2 | `partition_rebuild_1`, runs/top_signoff_7.rst |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top 28 of 30 and 19 of 20 in control (3 survivors, reasons in runs/top_signoff_6.rst) | `partition_rebuild_1`, `top_signoff_6` |
 | coverage | 90% of lines and branches | passes at both levels (top 99.24% of lines, 98.38% of branches) | same |
 | scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on `top_signoff_6`'s netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on `top_signoff_6`'s layout |
-| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top with sign-off's budget references: **setup -29.8 ps at SS in func and mbist** (miss, `scan_in[102]` to a camera 2 scan input), shift and capture met (setup +105.6 ps at SS), hold met everywhere (+4.6 ps at FF), no unconstrained endpoint in shift and capture | `make check-flat-timing` on `top_signoff_6`'s layout |
+| flat timing | met across the hierarchy | partition passes in all four modes at SS and FF; top with sign-off's budget references and the constraints of d8b14d3: **setup -29.8 ps at SS in func and mbist** (miss, `scan_in[102]` to a camera 2 scan input, a path that 192cea1 no longer times for setup in those modes), shift and capture met (setup +105.6 ps at SS), hold met everywhere (+4.6 ps at FF), no unconstrained endpoint in shift and capture. Not run with the constraints of 192cea1 | `make check-flat-timing` on `top_signoff_6`'s layout |
+| scan inputs in the functional modes | every endpoint of a scan input is a data pin that the mode leaves unread | func and mbist: 176 ports reach 176 endpoints, each an SI pin with `scan_en` at 0 (passes) | `make check-scan-inputs` on the fifth layout, runs/top_signoff_7.rst |
 
 ## Layout of the repository
 
@@ -71,7 +72,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own scripts. The top's detailed routing stops after 30 iterations (`TOP_DRT_END_ITER`), and the ECO stage routes the nets of any violations left again; on this machine the top's fifth layout took 84 minutes to route, and its two ECO rounds 62 and 43 minutes of routing; from the floorplan to the GDS took four and a half hours |
 | `openroad -exit -no_init -python flow/power_sources.py DATABASE signoff/hermit_ppu.toml` | rewrites the top's generated feed points (the bump array) in its sign-off configuration |
 | `make netlist-sim` | scan shift through every chain, shift, capture and shift from each counter phase, and the four-state reset simulation, on each level's final netlist |
-| `make check-physical` | the project's physical checks: chains across the levels, hold-buffer and SLVT shares, utilization and aspect, channels and the M7 reservation, shift-clock groups, IR drop at 1.25 times the workloads, flat timing |
+| `make check-physical` | the project's physical checks: chains across the levels, hold-buffer and SLVT shares, utilization and aspect, channels and the M7 reservation, shift-clock groups, IR drop at 1.25 times the workloads, flat timing, and the scan inputs' loads in the functional modes |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `flow/chain_ends.tcl` stops when a chain's last register is a synchroniser's and the register before it can't take its place (seen in a scratch session with `csr_ack` added to the registers it keeps off chain ends), and when a swap changes any load of the two registers' outputs other than scan inputs and scan ports (seen in a scratch session on the fourth layout's first-round database with the join point of 9f0ddf1 forced); no test in the repository repeats either, since both need a routed top.
@@ -85,7 +86,8 @@ CI in a fresh clone of 93a6e93 passed all 12 steps in about 39 minutes (2,377 s 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_6.rst and runs/top_route_6.rst give the causes. In short:
 
 - `top_signoff_6` fails crossings on one item. The stitch by location ends chain 169 on `u_register_port.held_wdata[15]`, and the qualified crossing entry for the register port's held fields came ahead of the entry that lists every path into `scan_out` as test-only, so it took that path and failed it. The `scan_out` entry now comes first, and the crossings check alone on this layout then passes 22 of 22; the whole run has not been repeated with that order.
-- The project's flat timing check fails setup in func and mbist at SS by 29.8 ps, from `scan_in[102]` to a scan input of camera 2 (`u_projection_loop.ring_seq[4][12]`/SI). Sign-off, which times the partition by its timing view, meets setup in those modes (worst +4.3 ps, on another path). In those modes the scan inputs keep the 400 ps port budget, although the scan flops take SI only while `scan_en` is 1, and the ECO rounds' hold buffers on the scan inputs (four on this path at the top) use up that budget. Shift and capture pass, and hold passes everywhere (+4.6 ps at FF). Either the functional modes need a reasoned exception on the scan inputs, or the ECO stage a setup margin at the partitions' inputs that covers the view.
+- The project's flat timing check failed setup in func and mbist at SS by 29.8 ps on the fifth layout, from `scan_in[102]` to a scan input of camera 2 (`u_projection_loop.ring_seq[4][12]`/SI). Since 192cea1 the functional modes time no setup from the scan inputs, because their only loads are SI pins that `scan_en` at 0 leaves unread, which `make check-scan-inputs` checks on the final netlists (runs/top_signoff_7.rst). Flat timing has not run with that constraint yet.
+- The build folder was lost with the machine during the whole sign-off run on ec27bb2, which has no verdict. The layout is being built again from ec27bb2, whose flow stages now read the scan inputs' false path too.
 - The top's router needs up to 33 GB at 8 threads: the fifth layout's detailed route took 84 minutes and its ECO rounds 62 and 43. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
 - Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). The reasons in runs/top_signoff_6.rst say why no output can differ for the first two and why a test for the third would pin timing that the specification leaves free; only one step of the first rests on a proof, and the rest on reading the RTL.
 - Verilator counts one toggle at the window's start for every net that is high then.
