@@ -240,6 +240,11 @@ unit-tap:
 	vvp -n build/unit/tap_controller.vvp | tee build/unit/tap_controller.log
 	grep -q "^PASS tap_controller_tb" build/unit/tap_controller.log
 
+# Proofs that two surviving mutants of the projection loop change no output in use
+.PHONY: formal
+formal:
+	python3 tests/formal/run.py --work build/formal
+
 # Physical checks of the project's own, each on a database given by path
 PARTITION_DB ?= build/$(PARTITION)/final.odb
 TOP_DB ?= build/$(TOP)/final.odb

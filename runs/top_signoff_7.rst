@@ -77,6 +77,30 @@ Both IR checks scale the worse workload by 1.25.
 All pass. The fourth layout (``top_signoff_5``) had read 1.126% and 1.029% at the top and rail
 totals of 1.778% and 1.594%.
 
+Proofs for two surviving mutants
+--------------------------------
+
+Two of the top's three surviving mutants, both in the projection loop of camera 1, had reasons
+that rested on reading the RTL (``top_signoff_6``). ``make formal`` now proves them with
+SymbiYosys (tests/formal/README.rst gives each statement and every assumption)::
+
+    queue_written_proof    PASS         8.9 s  ok
+    queue_written_broken   FAIL        20.4 s  ok (head_written, pointers_apart)
+    queue_miter_proof      PASS        60.5 s  ok
+    queue_miter_broken     FAIL        62.0 s  ok (result_equal)
+    zeros_miter_proof      PASS        26.1 s  ok
+    zeros_miter_broken     FAIL       146.8 s  ok (result_equal)
+    6 of 6 tasks as expected
+
+For ``projection_loop.sv:365`` (``queue[0]`` without its reset), the design and the mutant give equal
+control outputs in every cycle after reset and equal result fields whenever ``result_valid`` is
+high. The mutant's stale ``queue[0]`` does show on the result fields while ``result_valid`` is low,
+and that the bilinear gather reads them only under ``accept`` still comes from reading its RTL. For
+``projection_reciprocal.sv:158`` (``zeros_delay[2]`` for ``[3]``), every output of the loop is equal
+in every cycle. That proof replaces each multiplier by a free register pair that loads the same value
+in both copies whenever its operands are equal. The same miter on the real multipliers did not
+finish in 15 minutes. Each proof has a task on a wrong input that must fail, and does.
+
 Next
 ----
 

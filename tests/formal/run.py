@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Formal proofs for the projection loop, each with a task that must fail on a wrong input."""
+
+import argparse
+import os
+import re
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+RTL = HERE.parent.parent / "rtl" / "partition"
+
+LOOP = "projection_loop.sv"
+RECIPROCAL = "projection_reciprocal.sv"
+
+# Mutations as (file, text, replacement), each text found exactly once
+MUTATIONS = {
+    "queue_unreset": [
+        (LOOP, "      queue[0] <= '0;\n", ""),
+    ],
+    "read_pointer_unreset": [
+        (LOOP, "      read_pointer <= 1'b0;\n", ""),
+    ],
+    "zeros_delay_2": [
+        (RECIPROCAL, "assign leading_zeros = zeros_delay[3];", "assign leading_zeros = zeros_delay[2];"),
+    ],
+    "zeros_delay_1": [
+        (RECIPROCAL, "assign leading_zeros = zeros_delay[3];", "assign leading_zeros = zeros_delay[1];"),
+    ],
+}
+
+# Second copy of a miter
+RENAMES = {
+    LOOP: [
+        ("module projection_loop (", "module projection_loop_mutant ("),
+        ("  projection_reciprocal u_reciprocal (", "  projection_reciprocal_mutant u_reciprocal ("),
+    ],
+    RECIPROCAL: [
+        ("module projection_reciprocal (", "module projection_reciprocal_mutant ("),
+    ],
+}
+
+# Tasks as (sby file, task, expected status, assertions that may fail)
+TASKS = [
+    ("queue_written.sby", "proof", "PASS", ()),
+    ("queue_written.sby", "broken", "FAIL", ("head_written",)),
+    ("queue_miter.sby", "proof", "PASS", ()),
+    ("queue_miter.sby", "broken", "FAIL", ("result_equal",)),
+    ("zeros_miter.sby", "proof", "PASS", ()),
+    ("zeros_miter.sby", "broken", "FAIL", ("control_equal", "result_equal")),
+]
+
+
+def replace_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"{where}: expected one '{old.strip()}', found {count}")
+    return text.replace(old, new)
+
+
+def make_copies(copies):
+    for name, mutations in MUTATIONS.items():
+        folder = copies / name
+        folder.mkdir(parents=True, exist_ok=True)
+        sources = {file: (RTL / file).read_text() for file in RENAMES}
+        for file, old, new in mutations:
+            sources[file] = replace_once(sources[file], old, new, f"{name}/{file}")
+
+        # Original module names for one-copy checks, renamed for miters
+        for file, text in sources.items():
+            (folder / file).write_text(text)
+            for old, new in RENAMES[file]:
+                text = replace_once(text, old, new, f"{name}/{file}")
+            (folder / file.replace(".sv", "_mutant.sv")).write_text(text)
+
+
+def failed_assertions(workdir):
+    log = workdir / "logfile.txt"
+    if not log.exists():
+        return []
+    names = re.findall(r"summary:\s+failed assertion (\S+)", log.read_text(errors="replace"))
+    return sorted({name.rsplit(".", 1)[-1].lstrip("\\") for name in names})
+
+
+def run_task(work, sby_file, task, timeout):
+    workdir = work / f"{Path(sby_file).stem}_{task}"
+    command = ["sby", "-f", "-d", str(workdir), sby_file, task]
+    start = time.monotonic()
+
+    # sby reads the [files] paths from the folder it is started in
+    process = subprocess.Popen(command, cwd=HERE, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, start_new_session=True)
+    try:
+        process.wait(timeout=timeout)
+        status_file = workdir / "status"
+        status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.wait()
+        status = "TIMEOUT"
+    return workdir, status, time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True, type=Path, help="scratch folder for the mutant copies and the sby runs")
+    parser.add_argument("--timeout", type=float, default=900.0, help="seconds allowed for each task")
+    args = parser.parse_args()
+
+    work = args.work.resolve()
+    copies = work / "copies"
+    make_copies(copies)
+    os.environ["FORMAL_COPIES"] = str(copies)
+
+    wrong = 0
+    for sby_file, task, expected, allowed in TASKS:
+        workdir, status, seconds = run_task(work, sby_file, task, args.timeout)
+        failed = failed_assertions(workdir) if status == "FAIL" else []
+        good = status == expected
+        if expected == "FAIL":
+            good = good and bool(set(failed) & set(allowed))
+        wrong += not good
+        note = "ok" if good else f"WRONG, expected {expected}"
+        if failed:
+            note += f" ({', '.join(failed)})"
+        print(f"{workdir.name:22} {status:8} {seconds:7.1f} s  {note}", flush=True)
+
+    print(f"{len(TASKS) - wrong} of {len(TASKS)} tasks as expected")
+    sys.exit(1 if wrong else 0)
+
+
+if __name__ == "__main__":
+    main()
