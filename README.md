@@ -90,7 +90,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_6.r
 - The project's flat timing check failed setup in func and mbist at SS by 29.8 ps on the fifth layout, from `scan_in[102]` to a scan input of camera 2 (`u_projection_loop.ring_seq[4][12]`/SI). Since 192cea1 the functional modes time no setup from the scan inputs, because their only loads are SI pins that `scan_en` at 0 leaves unread, which `make check-scan-inputs` checks on the final netlists (runs/top_signoff_7.rst). Flat timing has not run with that constraint yet.
 - The build folder was lost with the machine during the whole sign-off run on ec27bb2, which has no verdict. The layout is being built again from ec27bb2, whose flow stages now read the scan inputs' false path too.
 - The top's router needs up to 33 GB at 8 threads: the fifth layout's detailed route took 84 minutes and its ECO rounds 62 and 43. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
-- Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop and that the second changes only result fields that are read while `result_valid` is low (runs/top_signoff_7.rst). That the bilinear gather reads them only under `accept` rests on reading its RTL. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
+- Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop and that the second changes its result fields only while `result_valid` is low (runs/top_signoff_7.rst). That the bilinear gather reads those fields only under `accept` rests on reading its RTL. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
 - Verilator counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
