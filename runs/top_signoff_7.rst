@@ -84,18 +84,23 @@ Two of the top's three surviving mutants, both in the projection loop of camera 
 that rested on reading the RTL (``top_signoff_6``). ``make formal`` now proves them with
 SymbiYosys (tests/formal/README.rst gives each statement and every assumption)::
 
-    queue_written_proof    PASS         8.9 s  ok
-    queue_written_broken   FAIL        20.4 s  ok (head_written, pointers_apart)
-    queue_miter_proof      PASS        60.5 s  ok
-    queue_miter_broken     FAIL        62.0 s  ok (result_equal)
-    zeros_miter_proof      PASS        26.1 s  ok
-    zeros_miter_broken     FAIL       146.8 s  ok (result_equal)
-    6 of 6 tasks as expected
+    queue_written_proof    PASS         9.8 s  ok
+    queue_written_broken   FAIL        19.7 s  ok (head_written, pointers_apart)
+    queue_miter_proof      PASS        62.5 s  ok
+    queue_miter_broken     FAIL        54.4 s  ok (result_equal)
+    zeros_miter_proof      PASS        19.9 s  ok
+    zeros_miter_broken     FAIL       115.7 s  ok (result_equal)
+    gather_miter_proof     PASS        37.8 s  ok
+    gather_miter_broken    FAIL         1.8 s  ok (bank_equal)
+    8 of 8 tasks as expected
 
 For ``projection_loop.sv:365`` (``queue[0]`` without its reset), the design and the mutant give equal
 control outputs in every cycle after reset and equal result fields whenever ``result_valid`` is
-high. The mutant's stale ``queue[0]`` does show on the result fields while ``result_valid`` is low,
-and that the bilinear gather reads them only under ``accept`` still comes from reading its RTL. For
+high. The mutant's stale ``queue[0]`` does show on the result fields while ``result_valid`` is low.
+A third miter, of two bilinear gathers whose result fields are free while ``result_valid`` is low,
+shows every output of the gather equal in every cycle, so those fields reach nothing (``gather_miter``;
+its wrong input, a gather that takes a point without ``result_valid``, fails). That
+the two proofs chain to the partition's ports is argued, not proved as one miter. For
 ``projection_reciprocal.sv:158`` (``zeros_delay[2]`` for ``[3]``), every output of the loop is equal
 in every cycle. That proof replaces each multiplier by a free register pair that loads the same value
 in both copies whenever its operands are equal. The same miter on the real multipliers did not

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Formal proofs for the projection loop, each with a task that must fail on a wrong input."""
+"""Formal proofs for the projection loop and the bilinear gather, each with a task that must fail on a wrong input."""
 
 import argparse
 import os
@@ -15,6 +15,7 @@ RTL = HERE.parent.parent / "rtl" / "partition"
 
 LOOP = "projection_loop.sv"
 RECIPROCAL = "projection_reciprocal.sv"
+GATHER = "bilinear_gather.sv"
 
 # Mutations as (file, text, replacement), each text found exactly once
 MUTATIONS = {
@@ -30,9 +31,12 @@ MUTATIONS = {
     "zeros_delay_1": [
         (RECIPROCAL, "assign leading_zeros = zeros_delay[3];", "assign leading_zeros = zeros_delay[1];"),
     ],
+    "coord_valid_on_ready": [
+        (GATHER, "      coord_valid <= point_reserved;\n", "      coord_valid <= result_ready && result_painted;\n"),
+    ],
 }
 
-# Second copy of a miter
+# Second copy of a miter, written whenever a mutation touches one of these files
 RENAMES = {
     LOOP: [
         ("module projection_loop (", "module projection_loop_mutant ("),
@@ -51,6 +55,8 @@ TASKS = [
     ("queue_miter.sby", "broken", "FAIL", ("result_equal",)),
     ("zeros_miter.sby", "proof", "PASS", ()),
     ("zeros_miter.sby", "broken", "FAIL", ("control_equal", "result_equal")),
+    ("gather_miter.sby", "proof", "PASS", ()),
+    ("gather_miter.sby", "broken", "FAIL", ("bank_equal",)),
 ]
 
 
@@ -65,13 +71,18 @@ def make_copies(copies):
     for name, mutations in MUTATIONS.items():
         folder = copies / name
         folder.mkdir(parents=True, exist_ok=True)
-        sources = {file: (RTL / file).read_text() for file in RENAMES}
+        files = {file for file, _, _ in mutations}
+        if files & RENAMES.keys():
+            files |= RENAMES.keys()
+        sources = {file: (RTL / file).read_text() for file in sorted(files)}
         for file, old, new in mutations:
             sources[file] = replace_once(sources[file], old, new, f"{name}/{file}")
 
         # Original module names for one-copy checks, renamed for miters
         for file, text in sources.items():
             (folder / file).write_text(text)
+            if file not in RENAMES:
+                continue
             for old, new in RENAMES[file]:
                 text = replace_once(text, old, new, f"{name}/{file}")
             (folder / file.replace(".sv", "_mutant.sv")).write_text(text)

@@ -73,7 +73,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `openroad -exit -no_init -python flow/power_sources.py DATABASE signoff/hermit_ppu.toml` | rewrites the top's generated feed points (the bump array) in its sign-off configuration |
 | `make netlist-sim` | scan shift through every chain, shift, capture and shift from each counter phase, and the four-state reset simulation, on each level's final netlist |
 | `make check-physical` | the project's physical checks: chains across the levels, hold-buffer and SLVT shares, utilization and aspect, channels and the M7 reservation, shift-clock groups, IR drop at 1.25 times the workloads, flat timing, and the scan inputs' loads in the functional modes |
-| `make formal` | SymbiYosys proofs that two surviving mutants of the projection loop change no output in use, each with a task on a wrong input that must fail (tests/formal/README.rst) |
+| `make formal` | SymbiYosys proofs that two surviving mutants of the projection loop change no output in use and that the bilinear gather ignores the result fields while `result_valid` is low, each with a task on a wrong input that must fail (tests/formal/README.rst) |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `flow/chain_ends.tcl` stops when a chain's last register is a synchroniser's and the register before it can't take its place (seen in a scratch session with `csr_ack` added to the registers it keeps off chain ends), and when a swap changes any load of the two registers' outputs other than scan inputs and scan ports (seen in a scratch session on the fourth layout's first-round database with the join point of 9f0ddf1 forced); no test in the repository repeats either, since both need a routed top.
@@ -90,7 +90,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_6.r
 - The project's flat timing check failed setup in func and mbist at SS by 29.8 ps on the fifth layout, from `scan_in[102]` to a scan input of camera 2 (`u_projection_loop.ring_seq[4][12]`/SI). Since 192cea1 the functional modes time no setup from the scan inputs, because their only loads are SI pins that `scan_en` at 0 leaves unread, which `make check-scan-inputs` checks on the final netlists (runs/top_signoff_7.rst). Flat timing has not run with that constraint yet.
 - The build folder was lost with the machine during the whole sign-off run on ec27bb2, which has no verdict. The layout is being built again from ec27bb2, whose flow stages now read the scan inputs' false path too.
 - The top's router needs up to 33 GB at 8 threads: the fifth layout's detailed route took 84 minutes and its ECO rounds 62 and 43. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
-- Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop and that the second changes its result fields only while `result_valid` is low (runs/top_signoff_7.rst). That the bilinear gather reads those fields only under `accept` rests on reading its RTL. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
+- Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop, that the second changes its result fields only while `result_valid` is low, and that the bilinear gather lets those fields reach no output or state while `result_valid` is low (runs/top_signoff_7.rst). That the two proofs chain to the partition's ports is argued in tests/formal/README.rst, not proved as one miter. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
 - Verilator counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed with reasons in runs/partition_rebuild_1.rst; two of those reasons come from reading the RTL and no proof was run.
