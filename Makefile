@@ -349,6 +349,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory netlist-sim || status=1; \
 	$(MAKE) --no-print-directory check-physical || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
 
 # Workload activity for the IR checks, from the gate-level netlists. Each file names the design
