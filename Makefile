@@ -240,7 +240,7 @@ unit-tap:
 	vvp -n build/unit/tap_controller.vvp | tee build/unit/tap_controller.log
 	grep -q "^PASS tap_controller_tb" build/unit/tap_controller.log
 
-# Proofs that two surviving mutants of the projection loop change no output in use
+# Proofs that four surviving mutants change no output in use
 .PHONY: formal
 formal:
 	python3 tests/formal/run.py --work build/formal

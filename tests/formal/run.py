@@ -17,6 +17,16 @@ LOOP = "projection_loop.sv"
 RECIPROCAL = "projection_reciprocal.sv"
 GATHER = "bilinear_gather.sv"
 
+# finish_fields[22] read inverted. Yosys builds the register as a $dff whose Q
+# also feeds its own hold multiplexer, so the inversion at Q reaches the hold
+# too. The _at_record copy keeps the hold on the true value.
+FINISH_STORED = (
+    "  logic [FIELD_BITS-1:0] finish_fields;\n"
+    "  logic [FIELD_BITS-1:0] finish_stored;\n"
+    "\n"
+    "  assign finish_fields = finish_stored ^ (FIELD_BITS'(1) << 22);\n"
+)
+
 # Mutations as (file, text, replacement), each text found exactly once
 MUTATIONS = {
     "queue_unreset": [
@@ -34,9 +44,24 @@ MUTATIONS = {
     "coord_valid_on_ready": [
         (GATHER, "      coord_valid <= point_reserved;\n", "      coord_valid <= result_ready && result_painted;\n"),
     ],
+    # Load enable of ring_frame[5] held at 1. The statement goes last in the
+    # ring's always_ff, so it wins over both the reset and the shift.
+    "ring_frame_every_cycle": [
+        (LOOP, "        ring_group[0] <= guess;\n      end\n    end\n", "        ring_group[0] <= guess;\n      end\n    end\n    ring_frame[5] <= ring_frame[4];\n"),
+    ],
+    "finish_frame_inverted": [
+        (GATHER, "  logic [FIELD_BITS-1:0] finish_fields;\n", FINISH_STORED),
+        (GATHER, "      finish_fields <= '0;\n", "      finish_stored <= '0;\n"),
+        (GATHER, "        finish_fields <= lane_fields;\n      end\n", "        finish_stored <= lane_fields;\n      end else begin\n        finish_stored <= finish_fields;\n      end\n"),
+    ],
+    "finish_frame_inverted_at_record": [
+        (GATHER, "  logic [FIELD_BITS-1:0] finish_fields;\n", FINISH_STORED),
+        (GATHER, "      finish_fields <= '0;\n", "      finish_stored <= '0;\n"),
+        (GATHER, "        finish_fields <= lane_fields;\n", "        finish_stored <= lane_fields;\n"),
+    ],
 }
 
-# Second copy of a miter, written whenever a mutation touches one of these files
+# Second copy of a miter, written whenever a mutation touches a file of its group
 RENAMES = {
     LOOP: [
         ("module projection_loop (", "module projection_loop_mutant ("),
@@ -45,7 +70,12 @@ RENAMES = {
     RECIPROCAL: [
         ("module projection_reciprocal (", "module projection_reciprocal_mutant ("),
     ],
+    GATHER: [
+        ("module bilinear_gather #(", "module bilinear_gather_mutant #("),
+    ],
 }
+
+RENAME_GROUPS = [{LOOP, RECIPROCAL}, {GATHER}]
 
 # Tasks as (sby file, task, expected status, assertions that may fail)
 TASKS = [
@@ -57,6 +87,10 @@ TASKS = [
     ("zeros_miter.sby", "broken", "FAIL", ("control_equal", "result_equal")),
     ("gather_miter.sby", "proof", "PASS", ()),
     ("gather_miter.sby", "broken", "FAIL", ("bank_equal",)),
+    ("ring_frame_miter.sby", "proof", "PASS", ()),
+    ("ring_frame_miter.sby", "broken", "FAIL", ("result_equal",)),
+    ("finish_miter.sby", "proof", "PASS", ()),
+    ("finish_miter.sby", "broken", "FAIL", ("record_equal",)),
 ]
 
 
@@ -72,8 +106,9 @@ def make_copies(copies):
         folder = copies / name
         folder.mkdir(parents=True, exist_ok=True)
         files = {file for file, _, _ in mutations}
-        if files & RENAMES.keys():
-            files |= RENAMES.keys()
+        for group in RENAME_GROUPS:
+            if files & group:
+                files |= group
         sources = {file: (RTL / file).read_text() for file in sorted(files)}
         for file, old, new in mutations:
             sources[file] = replace_once(sources[file], old, new, f"{name}/{file}")
@@ -136,7 +171,7 @@ def main():
         note = "ok" if good else f"WRONG, expected {expected}"
         if failed:
             note += f" ({', '.join(failed)})"
-        print(f"{workdir.name:22} {status:8} {seconds:7.1f} s  {note}", flush=True)
+        print(f"{workdir.name:24} {status:8} {seconds:7.1f} s  {note}", flush=True)
 
     print(f"{len(TASKS) - wrong} of {len(TASKS)} tasks as expected")
     sys.exit(1 if wrong else 0)

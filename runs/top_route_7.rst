@@ -1,0 +1,78 @@
+hermit_ppu, sixth layout: both levels rebuilt by make from an empty build folder
+==============================================================================
+
+The build folder was lost when the machine was replaced, so ``make -j2 final-top`` rebuilt every
+level from the committed files of ec27bb2, with the Makefile's thread counts (4, and 8 for
+routing). It is the first top layout whose flow stages read the functional modes' setup false path
+on the scan inputs (192cea1). Everything else that the top's flow reads is as for the fifth layout.
+
+Partition
+---------
+
+Synthesis, layout, GDS and the three timing views took 77 minutes, beside a CI run. The ECO stage's
+own extraction read setup WNS 0 and hold +6.386 ps, and the partition's whole sign-off run on the
+new layout, ``signoff run signoff/camera_partition.toml --out build/signoff/camera_partition
+--record -j 6``, repeated ``partition_rebuild_1`` to the last figure::
+
+    SIGNOFF PASS camera_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... synth_cells=37105 ... cell_area_um2=6054 wire_length_um=2.5466e+05 power_mw=47.043
+    period_ns=1 setup_slack_ns=0.005723 hold_slack_ns=0.006403 timed_endpoints=54047 exceptions=10
+
+The sign-off figures file (runs/signoff.csv) did not change.
+
+The run's mutants check names the same three survivors as ``partition_rebuild_1``. Two of them now
+have proofs in ``make formal`` (tests/formal/README.rst)::
+
+    ring_frame_miter_proof   PASS        18.5 s  ok
+    ring_frame_miter_broken  FAIL        46.5 s  ok (result_equal)
+    finish_miter_proof       PASS        29.2 s  ok
+    finish_miter_broken      FAIL         5.9 s  ok (record_equal)
+    12 of 12 tasks as expected
+
+The ``ring_frame`` mutant holds the load enable of ``ring_frame[5]`` at 1. The projection loop's
+outputs stay equal provided that a point taken while the loop is busy carries the frame of the
+point before it, and without that condition the failing task shows a record of frame 16 leave with
+frame 24. The point queue starts a new frame only once the loop is idle, and the intake numbers
+every point of a frame alike, so the partition meets the condition, which is argued from the RTL and
+not proved. The ``finish_fields[22]`` mutant inverts the register's output, which also feeds its own
+hold path, so the stored bit toggles while held. A record is valid exactly two edges after its load,
+and the two inversions cancel there, so every valid record is equal. The return queue takes a record
+only while ``record_valid`` is high, which is read from its RTL. Our earlier reason for it was right
+only for this form of the mutant. Inverting the bit at the record alone, the failing task's input,
+changes every record's frame bit 6.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - result (fifth layout in parentheses)
+   * - floorplan and placement
+     - 18:59
+     - 117,631 um2 of design area, 88% of the core with the partitions and memories (the same)
+   * - clock trees, balance, repair
+     - 19:27
+     - partition insertion delay 192.8 ps from the views, spine mean arrival 508.8 ps, partition
+       clock pins at 317.3 to 328.3 ps against 315.9 ps; hold repair found 2,017 endpoints and
+       inserted 3,857 buffers, then 204 (2,269, 4,514 and 216); setup WNS 0, hold +14.7 ps (+14.9)
+   * - global route
+     - 19:40
+     - no overflow (M3 54.74%, M7 32.88% used); before repair setup WNS 0 (-31.4 ps) and hold
+       -20.1 ps; 83 slew violations (74 buffers), 5 and 53 hold buffers; setup WNS 0, hold
+       +11.8 ps (-4.3 ps)
+   * - detailed route
+     - running
+     - 28,134 violations after the first pass (37 minutes) and 3,781 after the second (45 minutes)
+
+The fifth layout's setup miss before the global-route repair was the scan input path that the
+functional modes no longer time, which is also the likely reason why the tree's hold repair
+needed fewer buffers: with no setup check on those paths it can use slower delay cells. That
+reason was not checked buffer by buffer.
+
+The detailed route runs far slower than the fifth layout's, whose 15 iterations took 84 minutes in
+all; on this machine the partition's detailed route also took 29 minutes against 15. The earlier
+stages took about as long as before. The ECO rounds, finish, GDS and sign-off of this layout have
+not run yet.
