@@ -64,15 +64,20 @@ Top
        -20.1 ps; 83 slew violations (74 buffers), 5 and 53 hold buffers; setup WNS 0, hold
        +11.8 ps (-4.3 ps)
    * - detailed route
-     - running
-     - 28,134 violations after the first pass (37 minutes) and 3,781 after the second (45 minutes)
+     - 22:08
+     - 0 violations after 9 iterations, 139 minutes, peak 27.3 GB; 952,192 um of wire, 1,103,903
+       vias (15 iterations, 84 minutes, 955,627 um, 1,119,852 vias)
 
 The fifth layout's setup miss before the global-route repair was the scan input path that the
 functional modes no longer time, which is also the likely reason why the tree's hold repair
 needed fewer buffers: with no setup check on those paths it can use slower delay cells. That
 reason was not checked buffer by buffer.
 
-The detailed route runs far slower than the fifth layout's, whose 15 iterations took 84 minutes in
-all; on this machine the partition's detailed route also took 29 minutes against 15. The earlier
-stages took about as long as before. The ECO rounds, finish, GDS and sign-off of this layout have
-not run yet.
+The router's violations by iteration::
+
+    28134 3781 3090 242 87 37 1 1 0
+
+Its first two iterations took 37 and 54 minutes, where those of earlier top routes took 3 to 8, and
+the partition's detailed route took 29 minutes against 15 before. The stages before it took about
+as long as on the fifth layout. The ECO rounds, finish, GDS and sign-off of this layout have not
+run yet.
