@@ -265,3 +265,15 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 15,248
      - 102,359
+   * - top_route_7
+     - ec27bb2
+     - hermit_ppu
+     - sixth layout, both levels rebuilt by ``make`` from an empty build folder; global route (flow's
+       estimates, propagated clocks), then detailed route to 0 router markers
+     - 0
+     - 0
+     - +11.8
+     - 0
+     - 0 router markers
+     - not counted
+     - not counted
