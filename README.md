@@ -84,9 +84,9 @@ CI in a fresh clone of ec27bb2 passed all 12 steps in about 47 minutes (2,818 s 
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_6.rst and runs/top_route_6.rst give the causes. In short:
+Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_6.rst, runs/top_signoff_7.rst, runs/top_route_6.rst and runs/top_route_7.rst give the causes. In short:
 
-- `top_signoff_6` fails crossings on one item. The stitch by location ends chain 169 on `u_register_port.held_wdata[15]`, and the qualified crossing entry for the register port's held fields came ahead of the entry that lists every path into `scan_out` as test-only, so it took that path and failed it. The `scan_out` entry now comes first, and the crossings check alone on this layout then passes 22 of 22; the whole run has not been repeated with that order.
+- The whole run on 192cea1 fails crossings on two items, the 176 paths from `scan_in` into the partitions in func and mbist, which its new setup false path makes asynchronous and no entry listed. `top_signoff_6`'s miss (chain 169 ending on `u_register_port.held_wdata[15]`) no longer fails, with the `scan_out` entry first. The entry of ec27bb2 lists the scan input paths, and the crossings check alone then passes 23 of 23 on the fifth layout; no whole run with it has ended.
 - The project's flat timing check failed setup in func and mbist at SS by 29.8 ps on the fifth layout, from `scan_in[102]` to a scan input of camera 2 (`u_projection_loop.ring_seq[4][12]`/SI). Since 192cea1 the functional modes time no setup from the scan inputs, because their only loads are SI pins that `scan_en` at 0 leaves unread, which `make check-scan-inputs` checks on the final netlists (runs/top_signoff_7.rst). Flat timing has not run with that constraint yet.
 - The build folder was lost with the machine during the whole sign-off run on ec27bb2, which has no verdict. The sixth layout, rebuilt from ec27bb2 with the scan inputs' false path in every flow stage, has reached the end of its detailed route (0 violations). Its two ECO rounds, finish, GDS, the top's whole sign-off run, flat timing, the scan input check, the netlist simulations, the activity and IR scripts and the physical checks on it are still to run. On this machine its detailed route took 139 minutes against 84 for the fifth layout.
 - The top's router needs up to 33 GB at 8 threads: the fifth layout's detailed route took 84 minutes and its ECO rounds 62 and 43. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
