@@ -79,5 +79,17 @@ The router's violations by iteration::
 
 Its first two iterations took 37 and 54 minutes, where those of earlier top routes took 3 to 8, and
 the partition's detailed route took 29 minutes against 15 before. The stages before it took about
-as long as on the fifth layout. The ECO rounds, finish, GDS and sign-off of this layout have not
-run yet.
+as long as on the fifth layout.
+
+ECO round 1
+-----------
+
+On the flow's extraction of the routed top, setup WNS read 0 and hold -3.3 ps (``eco/before.rpt``).
+14 clock leaves were split by sink distance, ``repair_design`` found 203 slew violations (103
+buffers), and hold repair found 324 endpoints, worst -31.3 ps at ``mbist_status_spine[21]``/D after
+the splits and the slew repair, and inserted 621 buffers (fifth layout: 17 leaves, 207 slew
+violations and 107 buffers, 394 endpoints and 715 buffers). The setup pass found nothing to repair,
+and the test-clock pass added 1 buffer. 1,193 nets changed, and the wires of 21,128 more nets within
+2 um were cleared. The router's first iteration ended at 27,546 violations after about 70 minutes
+(29,259 on the fifth layout, whose whole round routed in 62). The round was still routing when this
+record was written, and round 2, finish, GDS and sign-off of this layout have not run.
