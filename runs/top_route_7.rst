@@ -90,6 +90,12 @@ buffers), and hold repair found 324 endpoints, worst -31.3 ps at ``mbist_status_
 the splits and the slew repair, and inserted 621 buffers (fifth layout: 17 leaves, 207 slew
 violations and 107 buffers, 394 endpoints and 715 buffers). The setup pass found nothing to repair,
 and the test-clock pass added 1 buffer. 1,193 nets changed, and the wires of 21,128 more nets within
-2 um were cleared. The router's first iteration ended at 27,546 violations after about 70 minutes
-(29,259 on the fifth layout, whose whole round routed in 62). The round was still routing when this
-record was written, and round 2, finish, GDS and sign-off of this layout have not run.
+2 um were cleared. The router did not stop (no DRT-1231)::
+
+    27546 1792 939 33 10 10 0
+
+It routed to 0 violations in 115 minutes (peak 31.9 GB), where the fifth layout's round took 62
+(29,259 after its first iteration). On the flow's extraction after the round (``eco/after.rpt``):
+setup WNS 0, hold -12.3 ps, from ``u_core_reset.second_stage`` to ``scan_enable`` (fifth layout
+-6.4 ps). Round 2 had started when this record was written; it, finish, GDS and sign-off of this
+layout have not run.

@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Routed top of the fifth layout, built by make from its floorplan (top_signoff_6): four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run with a verdict is the one on 192cea1 in runs/top_signoff_7.rst, on the fifth layout: SIGNOFF FAIL with 27 checks passed, size open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and crossings at 20 of 22, because the new setup false path on the scan inputs in the functional modes made sign-off read those 176 paths as asynchronous. The crossing entry of ec27bb2 lists them, and the crossings check alone on the fifth layout then passes 23 of 23. A whole run on ec27bb2 had passed 18 checks, slack and crossings among them, when the machine was replaced, so it has no verdict. Slack passes in every mode and corner (setup +4.3 ps at SS, hold +4.6 ps at FF), and so do electrical (worst slew 0.3097 ns against 0.32 ns), clocks (clock slew 53.08 ps at TT, port skew 46.1 ps against 50 ps), DRC, LVS, equivalence and IR drop (1.472% and 1.5331%). The build folder was lost with the machine, and `make` rebuilt both levels from ec27bb2 (the sixth layout, runs/top_route_7.rst). Its partition ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`, and its top is routed to 0 violations, but its ECO rounds, GDS and sign-off have not run, so the top's figures below are still the fifth layout's.
+**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run with a verdict is the one on 192cea1 in runs/top_signoff_7.rst, on the fifth layout: SIGNOFF FAIL with 27 checks passed, size open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and crossings at 20 of 22, because the new setup false path on the scan inputs in the functional modes made sign-off read those 176 paths as asynchronous. The crossing entry of ec27bb2 lists them, and the crossings check alone on the fifth layout then passes 23 of 23. A whole run on ec27bb2 had passed 18 checks, slack and crossings among them, when the machine was replaced, so it has no verdict. Slack passes in every mode and corner (setup +4.3 ps at SS, hold +4.6 ps at FF), and so do electrical (worst slew 0.3097 ns against 0.32 ns), clocks (clock slew 53.08 ps at TT, port skew 46.1 ps against 50 ps), DRC, LVS, equivalence and IR drop (1.472% and 1.5331%). The build folder was lost with the machine, and `make` rebuilt both levels from ec27bb2 (the sixth layout, runs/top_route_7.rst). Its partition ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`, and its top is routed to 0 violations through ECO round 1, but its round 2, GDS and sign-off have not run, so the top's figures below are still the fifth layout's.
 
 The fifth layout is the first that a clean `make` builds: the top from its floorplan on the corrected partition views, with the RTL of 61fde85, the layout scripts of 151ad64, the constraints of d8b14d3 and the bench of 93a6e93 (runs/top_route_6.rst). The partition's layout, GDS and views were not rebuilt for it: they are those of `partition_rebuild_1`, built by `make`, and the run's command line held them, the top's synthesized netlist and the constraints (whose change touches only the test modes, which no flow stage reads) with make's `-o`. Its ECO stage has two rounds. The second takes all the repairs that the fourth layout's rounds 2 to 4 found one at a time (runs/top_eco_4.rst), and its test-clock hold pass and scan-input pass now time the extracted wires, since on the fourth layout the first read the spine scan path from `bist_program[48]` at +32.3 ps on placement estimates against +0.034 ps on the extraction. The fourth layout's record stands in runs/top_signoff_5.rst (SIGNOFF OPEN, only size open), and its figures are replaced below.
 
@@ -88,7 +88,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_6.r
 
 - The whole run on 192cea1 fails crossings on two items, the 176 paths from `scan_in` into the partitions in func and mbist, which its new setup false path makes asynchronous and no entry listed. `top_signoff_6`'s miss (chain 169 ending on `u_register_port.held_wdata[15]`) no longer fails, with the `scan_out` entry first. The entry of ec27bb2 lists the scan input paths, and the crossings check alone then passes 23 of 23 on the fifth layout; no whole run with it has ended.
 - The project's flat timing check failed setup in func and mbist at SS by 29.8 ps on the fifth layout, from `scan_in[102]` to a scan input of camera 2 (`u_projection_loop.ring_seq[4][12]`/SI). Since 192cea1 the functional modes time no setup from the scan inputs, because their only loads are SI pins that `scan_en` at 0 leaves unread, which `make check-scan-inputs` checks on the final netlists (runs/top_signoff_7.rst). Flat timing has not run with that constraint yet.
-- The build folder was lost with the machine during the whole sign-off run on ec27bb2, which has no verdict. The sixth layout, rebuilt from ec27bb2 with the scan inputs' false path in every flow stage, has reached the end of its detailed route (0 violations). Its two ECO rounds, finish, GDS, the top's whole sign-off run, flat timing, the scan input check, the netlist simulations, the activity and IR scripts and the physical checks on it are still to run. On this machine its detailed route took 139 minutes against 84 for the fifth layout.
+- The build folder was lost with the machine during the whole sign-off run on ec27bb2, which has no verdict. The sixth layout, rebuilt from ec27bb2 with the scan inputs' false path in every flow stage, has reached the end of its first ECO round (0 router violations, hold -12.3 ps on the flow's extraction). Its second ECO round, finish, GDS, the top's whole sign-off run, flat timing, the scan input check, the netlist simulations, the activity and IR scripts and the physical checks on it are still to run. On this machine its detailed route took 139 minutes against 84 for the fifth layout.
 - The top's router needs up to 33 GB at 8 threads: the fifth layout's detailed route took 84 minutes and its ECO rounds 62 and 43. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
 - Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop, that the second changes its result fields only while `result_valid` is low, and that the bilinear gather lets those fields reach no output or state while `result_valid` is low (runs/top_signoff_7.rst). That the two proofs chain to the partition's ports is argued in tests/formal/README.rst, not proved as one miter. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
 - Verilator counts one toggle at the window's start for every net that is high then.
