@@ -97,5 +97,32 @@ and the test-clock pass added 1 buffer. 1,193 nets changed, and the wires of 21,
 It routed to 0 violations in 115 minutes (peak 31.9 GB), where the fifth layout's round took 62
 (29,259 after its first iteration). On the flow's extraction after the round (``eco/after.rpt``):
 setup WNS 0, hold -12.3 ps, from ``u_core_reset.second_stage`` to ``scan_enable`` (fifth layout
--6.4 ps). Round 2 had started when this record was written; it, finish, GDS and sign-off of this
-layout have not run.
+-6.4 ps).
+
+ECO round 2, finish and GDS
+---------------------------
+
+A new session resumed ``make -j2 final-top`` at round 2, on the saved round 1 database. On the
+extraction with cut resistances at SS, TT and FF, ``repair_design`` found 95 slew violations (9
+cells resized, 13 buffers), hold repair found 28 endpoints (34 buffers) and then 4 (4 buffers),
+the scan inputs' pass found nothing (worst hold 5.7 ps before, margin 4 ps), no chain end changed,
+and the setup pass found nothing. 97 nets changed, and the wires of 5,311 more nets within 2 um
+were cleared (fifth layout's round 2: routed in its first attempt in 43 minutes).
+
+The first attempt took 35 minutes to find pin access, routed to 9,798 and then 593 violations,
+and stopped in its third iteration with DRT-1231 at ``u_mbist.fail_element_q[2]``/SI, a cell that
+the round did not touch. The stage cleared the wires of that cell's 5 nets and routed again in a
+second session, which took 75 minutes::
+
+    9837 596 238 3 0
+
+From the start of round 2 to the database took 3 hours (01:11 to 04:11). The finish stage placed
+397,051 fillers, found all 502,851 instances on VDD and VSS, and wrote the GDS at 04:16. Design area
+118,448 um2 (89% of the core with the partitions and memories).
+
+The round's own report after routing (``eco2/after.rpt``), timed with SS, TT and FF loaded in one
+session and the mode pins free, read hold +5.588 ps (``u_packer.beat_data[138]`` into the packer's
+staging memory) and setup WNS -33.886 ps (TNS -113.664 ps). The same database and extraction with
+only SS loaded read setup WNS 0 (a scratch session; TT and FF alone were not timed, and the path
+behind the -33.9 ps was not read). ``signoff help closing`` notes that several corners in one
+session mix a generated clock's latencies. Sign-off times one corner at a time.
