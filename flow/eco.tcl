@@ -5,7 +5,8 @@
 # from round 1's database and reads parasitics extracted with the platform's cut resistances, as
 # sign-off extracts them, and the typical corner as well. Before its repairs it also moves
 # synchronisers' registers off the chain ends (flow/chain_ends.tcl) and splits the clock leaves
-# whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there).
+# whose sinks see more than 55 ps of slew at the typical corner (sign-off's limit is 60 ps there),
+# and moves chain ends whose clock arrives far from the mean to a nearer leaf (flow/port_skew.tcl).
 # From round 2 on, test_mode is free for the slew repair and the paths into the partitions get more
 # hold margin. Round 3 (ECO_ROUND=3) repeats round 2's repairs on round 2's routed wires, extracted
 # the same way, and routes again the nets of any violations that round 2's router left.
@@ -114,6 +115,12 @@ if {$level eq "hermit_ppu"} {
             if {$buffer ne ""} {
                 lappend moved_buffers $buffer
             }
+        }
+        # Chain ends more than 40 ps from their clock's mean arrival at SS move to a leaf nearer it
+        # (flow/port_skew.tcl): sign-off's port skew limit is 50 ps, and top_signoff_8 read 54.8
+        source flow/port_skew.tcl
+        foreach clock {core_clk reg_clk tck} {
+            fix_chain_end_skew $clock slow 40.0 50.0
         }
     }
     set moved_names [lmap inst $moved_buffers {$inst getName}]
@@ -376,4 +383,8 @@ if {$round >= 2 && $level eq "hermit_ppu"} {
     source flow/clock_leaves.tcl
     set over [clock_leaves_over_slew typical 60.0]
     puts "eco: [llength $over] clock leaves over 60 ps at the typical corner after the round"
+    source flow/port_skew.tcl
+    foreach clock {core_clk reg_clk tck} {
+        fix_chain_end_skew $clock slow 40.0 50.0 0
+    }
 }
