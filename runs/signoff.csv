@@ -21,17 +21,17 @@ hermit_ppu,bench_paint_latency_ns,43558
 hermit_ppu,bench_sorted_latency_ns,94150
 hermit_ppu,bench_three_pass_cycles,9
 hermit_ppu,bench_two_pass_cycles,6
-hermit_ppu,cell_area_um2,15248.3
+hermit_ppu,cell_area_um2,15166.8
 hermit_ppu,core_area_um2,133757
 hermit_ppu,die_area_um2,133757
-hermit_ppu,excepted_endpoints,66840
-hermit_ppu,exceptions,15
-hermit_ppu,hold_slack_ns,0.004647
+hermit_ppu,excepted_endpoints,67176
+hermit_ppu,exceptions,16
+hermit_ppu,hold_slack_ns,0.005588
 hermit_ppu,max_delays_ns,1
 hermit_ppu,multicycles,7
 hermit_ppu,period_ns,1
-hermit_ppu,power_mw,242.118
-hermit_ppu,setup_slack_ns,0.004264
+hermit_ppu,power_mw,242.068
+hermit_ppu,setup_slack_ns,0.015924
 hermit_ppu,synth_cells,88031
-hermit_ppu,timed_endpoints,176666
-hermit_ppu,wire_length_um,955755
+hermit_ppu,timed_endpoints,176314
+hermit_ppu,wire_length_um,952357

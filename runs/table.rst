@@ -277,3 +277,16 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers
      - not counted
      - not counted
+   * - top_signoff_8
+     - ec27bb2
+     - hermit_ppu
+     - sixth layout: ECO rounds 1 and 2 (0 router markers each; round 2 in its second attempt),
+       finish and GDS by ``make``, sign-off run ``top_signoff_8`` (SIGNOFF FAIL on clocks: core_clk
+       port skew 54.8 ps at SS)
+     - +15.9 at SS in func and mbist, +127.7 in shift and capture
+     - 0
+     - +5.6 at FF in every mode
+     - 0
+     - 0 router markers, 0 deck markers
+     - 15,167
+     - 101,264
