@@ -126,3 +126,17 @@ staging memory) and setup WNS -33.886 ps (TNS -113.664 ps). The same database an
 only SS loaded read setup WNS 0 (a scratch session; TT and FF alone were not timed, and the path
 behind the -33.9 ps was not read). ``signoff help closing`` notes that several corners in one
 session mix a generated clock's latencies. Sign-off times one corner at a time.
+
+ECO round 3
+-----------
+
+After ``top_signoff_8`` failed core_clk port skew at ``geometry[509]`` (runs/top_signoff_8.rst),
+round 3 ran on the routed round 2 database with the new chain-end step of ``flow/port_skew.tcl``
+(0fe58eb): ``make -o build/hermit_ppu/5_eco2.odb TOP_ECO_LAST=5_eco3.odb final-top``, from 05:31.
+The step moved 18 chain ends of core_clk to leaves nearer the mean, ``geometry[509]`` and
+``point_data[4]`` among them. The round's repairs found 83 slew violations (2 buffers, 4 resized
+cells) and 5 and then 1 hold endpoints (6 buffers); 47 nets changed, and the wires of 1,470 more
+were cleared. The first attempt's router took 28 minutes to find pin access, routed to 3,342 and
+then 250 violations, and stopped at 06:51 with DRT-1231 at ``bist_program[29]``/SE, a cell that
+the round did not touch. The second attempt started at once; it had not ended when this record was
+written.
