@@ -10,6 +10,10 @@
 # sixth layout (498.9 ps at SS by sign-off's arrivals, median) lay within 5 ps of the port
 # registers' 503.4 ps; the limit given leaves room for that.
 
+# The chain's last register is found as flow/chain_ends.tcl finds it; a later routing attempt of a
+# round (which skips the repairs) reads this file without having read that one
+source flow/chain_ends.tcl
+
 # Late arrival of a clock's rising edge at a pin at one corner, in ps; "" where the clock reaches the
 # pin at no rising edge. (Sign-off reads the midpoint of the early and late arrivals; the late one
 # is 5% further from the clock's source, which the limit given leaves room for.)

@@ -140,3 +140,15 @@ were cleared. The first attempt's router took 28 minutes to find pin access, rou
 then 250 violations, and stopped at 06:51 with DRT-1231 at ``bist_program[29]``/SE, a cell that
 the round did not touch. The second attempt started at once; it had not ended when this record was
 written.
+
+The second attempt routed to 0 violations (3,360, 249, 114, 0 in the iterations that its log shows)
+and wrote ``5_eco3.odb`` at 08:07. The round's report after routing then read hold +5.050 ps and
+setup WNS -34.301 ps with the three corners loaded in one session (as in round 2), and **two clock
+leaves over 60 ps at the typical corner**: ``clknet_leaf_146`` (65.7 ps) and ``clknet_leaf_178``
+(65.5 ps), two of the leaves that took a moved chain end (``u_dispatcher.after_last[2]`` and
+``u_dispatcher.entry_mask[178][1]``). Sign-off's clock slew limit is 60 ps at TT, so the step as
+written trades the port skew miss for a clock slew miss. It needs a guard on the leaf's slew, or a
+shorter reach, before it runs again. The report's chain-end list then stopped the stage with
+``invalid command name "chain_source"``: the second attempt skips the repairs and so never read
+flow/chain_ends.tcl, which flow/port_skew.tcl now sources itself. make therefore marked the stage
+failed, and finish, GDS and sign-off did not run on round 3.
