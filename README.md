@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Routed top of the sixth layout, built by make from ec27bb2 and drawn by flow/picture.tcl (top_signoff_8): four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_8` (runs/top_signoff_8.rst), on the sixth layout, which `make` built from ec27bb2 after the build folder was lost (runs/top_route_7.rst): SIGNOFF FAIL with 27 checks passed, size open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and clocks failed on one register. The core clock's port skew at SS in func and mbist is 54.8 ps against 50 ps, at `geometry[509]`, the last register of chain 103, whose leaf is among the latest of the tree. Crossings now pass 23 of 23 in a whole run, slack passes in every mode and corner (setup +15.9 ps at SS, hold +5.6 ps at FF), and so do electrical (worst slew 0.3136 ns against 0.32 ns), clock slew (51.2 ps at TT), DRC, LVS, equivalence and IR drop (1.4719% and 1.5331%). The project's flat timing check now passes in all four modes at SS and FF on this layout (hold +4.8 ps at FF), and the scan input check passes. The clocks miss stands in `signoff/pending`. A new ECO step (`flow/port_skew.tcl`, rounds 2 and 3) moves a chain end more than 40 ps from its clock's mean to a nearer leaf; its third ECO round on the routed sixth layout was started and has no result in this commit.
+**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_8` (runs/top_signoff_8.rst), on the sixth layout, which `make` built from ec27bb2 after the build folder was lost (runs/top_route_7.rst): SIGNOFF FAIL with 27 checks passed, size open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and clocks failed on one register. The core clock's port skew at SS in func and mbist is 54.8 ps against 50 ps, at `geometry[509]`, the last register of chain 103, whose leaf is among the latest of the tree. Crossings now pass 23 of 23 in a whole run, slack passes in every mode and corner (setup +15.9 ps at SS, hold +5.6 ps at FF), and so do electrical (worst slew 0.3136 ns against 0.32 ns), clock slew (51.2 ps at TT), DRC, LVS, equivalence and IR drop (1.4719% and 1.5331%). The project's flat timing check now passes in all four modes at SS and FF on this layout (hold +4.8 ps at FF), and the scan input check passes. The clocks miss stands in `signoff/pending`. A new ECO step (`flow/port_skew.tcl`, rounds 2 and 3) moves a chain end more than 40 ps from its clock's mean to a nearer leaf; its third ECO round on the routed sixth layout routed to 0 violations, but the two leaves that took moved chain ends then read 65.7 and 65.5 ps of clock slew at TT against 60 ps, so the step needs a slew guard before it runs again, and round 3 has no GDS or sign-off run (runs/top_route_7.rst).
 
 The sixth layout is the first built by `make` with every level from an empty build folder: the RTL of 61fde85, the constraints of 192cea1 (the scan inputs' setup false path in func and mbist, whose premise `make check-scan-inputs` checks) and the layout scripts and sign-off configuration of ec27bb2 (runs/top_route_7.rst). Its top routed to 0 violations in the detailed route and in both ECO rounds; round 2's router stopped once with DRT-1231 on a cell that the round had not touched and routed clean in its second attempt. The fifth layout and its runs are recorded in runs/top_route_6.rst, runs/top_signoff_6.rst and runs/top_signoff_7.rst.
 
@@ -86,7 +86,7 @@ CI in a fresh clone of ec27bb2 passed all 12 steps in about 47 minutes (2,818 s 
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_8.rst, runs/top_route_7.rst and the earlier records give the causes. In short:
 
-- Port skew on the core clock fails at SS in func and mbist: 54.8 ps against 50 ps at `geometry[509]`, the last register of chain 103, on one of the latest leaves of the tree (`top_signoff_8`). At TT and FF the worst port register is `point_data[4]`, also a chain end (45.3 and 42.4 ps). `flow/port_skew.tcl` now moves chain ends more than 40 ps from the mean to a nearer leaf in ECO rounds 2 and 3; ECO round 3 on the routed sixth layout, which runs it, moved 18 chain ends, `geometry[509]` and `point_data[4]` among them, and was routing when this commit was made; no sign-off run has read its effect.
+- Port skew on the core clock fails at SS in func and mbist: 54.8 ps against 50 ps at `geometry[509]`, the last register of chain 103, on one of the latest leaves of the tree (`top_signoff_8`). At TT and FF the worst port register is `point_data[4]`, also a chain end (45.3 and 42.4 ps). `flow/port_skew.tcl` now moves chain ends more than 40 ps from the mean to a nearer leaf in ECO rounds 2 and 3; ECO round 3 on the routed sixth layout, which runs it, moved 18 chain ends, `geometry[509]` and `point_data[4]` among them, and routed to 0 violations; its own report then read two of the receiving leaves at 65.7 and 65.5 ps of clock slew at TT (limit 60 ps). The step needs a guard on the receiving leaf's slew, or a shorter reach, and no sign-off run has read its effect.
 - Flat timing passes on the sixth layout with hold at +4.8 ps at FF, against +5.6 ps in sign-off's view-based timing; the sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so this margin is thin.
 - The activity builds and the IR script have not run on the sixth layout; their figures are the fifth layout's. Sign-off's own IR check on the sixth layout passes.
 - The top's router needs up to 33 GB at 8 threads. On this machine the sixth layout's detailed route took 139 minutes, ECO round 1 routed in 115, and round 2 took 3 hours from its start to the database (its first attempt stopped with DRT-1231 in its third iteration, and its second routed in 75 minutes); the fifth layout's took 84, 62 and 43 minutes on an earlier machine. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
