@@ -185,11 +185,12 @@ module hermit_ppu
 
   // Copies of core_open next to the radar pins and each feature port, because
   // the ports sit at both ends of the spine. Each copy rises with the count's
-  // last step and falls in the first cycle of a reset, as core_open does.
+  // last step and clears as soon as the core reset asserts, so that no port
+  // takes a beat at the edge after the assertion.
   logic               radar_open;
   logic [CAMERAS-1:0] feature_open;
 
-  (* keep *) always_ff @(posedge top_clk) begin
+  (* keep *) always_ff @(posedge top_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       radar_open <= 1'b0;
     end else if (startup_count == 4'd7) begin
@@ -198,7 +199,7 @@ module hermit_ppu
   end
 
   for (genvar k = 0; k < CAMERAS; k++) begin : g_feature_open
-    (* keep *) always_ff @(posedge top_clk) begin
+    (* keep *) always_ff @(posedge top_clk or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         feature_open[k] <= 1'b0;
       end else if (startup_count == 4'd7) begin

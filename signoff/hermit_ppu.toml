@@ -112,7 +112,7 @@ reason = "request level into core_clk (u_register_port.u_request_sync)"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.core_state"]
-reason = "taken and done levels back into reg_clk (u_register_port.u_core_state_sync); the core state steps 00, 01, 11, 00, so one bit changes at a time"
+reason = "taken and done levels back into reg_clk (u_register_port.u_core_state_sync). The register side starts a request only when it sees both bits low and ends one only on the done bit. Done rises only at 01 to 11, when an access finishes or a core reset ends one that the core side has taken, and the core side leaves 11 for 00 only after the request level has fallen, when the register side no longer waits on it; every other step raises a bit, so both bits are seen low only once both have fallen, and no step is sampled as 00 or as done when it is not"
 
 [[crossing]]
 scheme = "qualified"
@@ -122,7 +122,7 @@ reason = "the request fields are loaded with the rising request level and held u
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.core_rdata"]
-reason = "read data is loaded with the response and held until the next request; the register side takes it when it first sees the synchronized done level"
+reason = "read data is loaded in the cycle in which done rises (with the response, or with 0 where a core reset ends an access that the core side has taken) and held until the next request; the register side takes it when it first sees the synchronized done level"
 
 # TAP and memory BIST
 [[crossing]]

@@ -3,7 +3,9 @@
 // Beats are taken from the pins into a two-entry queue and sent on to the partition one a cycle
 // while its feat_ready, seen through the spine register, was high in the cycle before. The pin's
 // ready comes from a register. After the beat with feat_last the pin stays closed until the
-// partition has lowered feat_ready for the finished map, so the next map is not taken early.
+// partition has lowered feat_ready for the finished map, so the next map is not taken early. The
+// partition can raise feat_ready again before the closing wait has ended, so a low seen at any time
+// after the last beat was sent counts.
 module feature_skid (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,6 +33,8 @@ module feature_skid (
   logic        ready_seen;
   logic        closed;
   logic [2:0]  settle;
+  logic        last_sent;
+  logic        low_seen;
 
   logic        accept;
   logic        send;
@@ -44,10 +48,10 @@ module feature_skid (
 
   // Count after this cycle if a beat were taken in it as well
   assign count_worst = count - {1'b0, send} + {1'b0, pin_ready};
-  assign reopen = closed && (count == 2'd0) && (settle == 3'd0) && !ready_seen;
+  assign reopen = closed && (count == 2'd0) && (settle == 3'd0) && (low_seen || !ready_seen);
 
-  // Only pin_ready follows rst_n directly, because it must fall in the first
-  // cycle of a core reset. The other control registers take rst_n one cycle
+  // pin_ready takes rst_n asynchronously, so that no beat is taken at the edge
+  // after a core reset asserts. The other control registers take rst_n one cycle
   // later from a register next to them, and the beat registers take no reset,
   // because they are read only while the count or feat_valid says they are full.
   logic skid_rst_n;
@@ -56,7 +60,7 @@ module feature_skid (
     skid_rst_n <= rst_n;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_ready <= 1'b0;
     end else begin
@@ -72,6 +76,8 @@ module feature_skid (
       ready_seen <= 1'b0;
       closed <= 1'b0;
       settle <= '0;
+      last_sent <= 1'b0;
+      low_seen <= 1'b0;
       feat_valid <= 1'b0;
     end else begin
       ready_seen <= feat_ready;
@@ -97,6 +103,19 @@ module feature_skid (
         settle <= SETTLE_CYCLES;
       end else if (settle != 3'd0) begin
         settle <= settle - 3'd1;
+      end
+
+      // Map end seen at the partition
+      if (reopen) begin
+        last_sent <= 1'b0;
+        low_seen <= 1'b0;
+      end else begin
+        if (send && head_last) begin
+          last_sent <= 1'b1;
+        end
+        if (last_sent && !ready_seen) begin
+          low_seen <= 1'b1;
+        end
       end
     end
   end

@@ -110,9 +110,7 @@ module odometry_history (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        holding <= '0;
-      end else if (load_word) begin
+      if (load_word) begin
         holding <= memory_rdata[32*w +: 32];
       end else if (write_word[w]) begin
         holding <= write_data;
@@ -123,10 +121,10 @@ module odometry_history (
   end
 
   // Entry index
+  // The index and the holding register take no reset, because the core reset keeps the history
+  // and a store after a reset must still go to the entry that software addressed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_index <= '0;
-    end else if (store_pending) begin
+    if (store_pending) begin
       entry_index <= entry_index + 6'd1;
     end else if (write_index) begin
       entry_index <= write_data[5:0];

@@ -5,7 +5,9 @@
 // through two-flop synchronizers and the held fields are sampled only once the synchronized
 // request is high, so the crossing carries no unqualified data. The core side reports taken and
 // done separately, which lets the register side wait, after its own reset, until an access that
-// the core side had already taken is finished.
+// the core side had already taken is finished. A core reset ends an access that the core side
+// has taken as done, so that it is answered and not taken again, and keeps one that it has not
+// taken waiting until the reset ends. With the request level low it returns the core side to idle.
 module register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -33,8 +35,10 @@ module register_port (
   } reg_state_t;
 
   // Core states: bit 0 is taken, bit 1 is done. The two bits cross as separate levels. The
-  // register side acts only on 00 and 11, and no transition (00-01, 01-11, 11-00) can be
-  // sampled as the one of these that it is not.
+  // register side starts a request only on 00 and ends one only on bit 1. Bit 1 rises only at
+  // 01-11, and the core side leaves 11 for 00 only after the request level has fallen, when the
+  // register side no longer waits. Both bits seen low means both have fallen, because every
+  // other step raises a bit. A core reset takes the same steps.
   typedef enum logic [1:0] {
     CORE_IDLE = 2'b00,
     CORE_BUSY = 2'b01,
@@ -116,19 +120,27 @@ module register_port (
   end
 
   // Core side
+  // The request synchronizer and the core state take no plain reset, because the core side must
+  // still know after a core reset whether it has taken the access whose level it sees, or it
+  // would execute that access again. At power-up the register reset lowers the level, and the
+  // core reset then brings the state to idle.
   logic request_seen;
 
   sync_2ff #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_level),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_state <= CORE_IDLE;
       request_valid <= 1'b0;
+      if (!request_seen) begin
+        core_state <= CORE_IDLE;
+      end else if (core_state == CORE_BUSY) begin
+        core_state <= CORE_DONE;
+      end
     end else begin
       request_valid <= 1'b0;
 
@@ -164,10 +176,13 @@ module register_port (
     end
   end
 
-  // Read data waiting for the register side. It has no reset, so a core reset cannot change it
-  // while the register side samples it.
+  // Read data waiting for the register side. The register side samples it only once it sees
+  // done, so the value loads with done, and a core reset clears it only where it ends a taken
+  // access, as an answer of 0.
   always_ff @(posedge clk) begin
-    if (core_state == CORE_BUSY && response_valid) begin
+    if (core_state == CORE_BUSY && !rst_n) begin
+      core_rdata <= '0;
+    end else if (core_state == CORE_BUSY && response_valid) begin
       core_rdata <= response_rdata;
     end
   end
