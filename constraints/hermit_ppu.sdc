@@ -41,7 +41,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode pins
-# The four modes differ only in these static inputs, so each mode is timed with them held.
+# The four modes differ in test_mode and in the phase clocks. scan_en is held only in func and
+# mbist. In shift and capture the tester changes it between the two, and the clock controller
+# samples it on core_clk, so it is timed there as an input like any other.
 switch $mode {
     func -
     mbist {
@@ -52,13 +54,9 @@ switch $mode {
         # (QN, inverted) is held here as the timer cannot follow a register.
         set_case_analysis 1 [get_pins {scan_enable$_DFF_P*/QN}]
     }
-    shift {
-        set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 1 [get_ports scan_en]
-    }
+    shift -
     capture {
         set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
     }
 }
 
@@ -162,7 +160,9 @@ set_input_delay {*}$ports_clock -min 0 [get_ports paint_tready]
 set_output_delay {*}$ports_clock -max 400 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
 set_output_delay {*}$ports_clock -min 0 [get_ports {paint_tvalid paint_tdata* paint_tlast}]
 
-# Scan: scan_en and scan_phase on core_clk, scan_in and scan_out on the phase clocks
+# Scan: scan_en and scan_phase on core_clk, scan_in and scan_out on the phase clocks. In the test
+# modes core_clk reaches only the clock controller, whose change_state and pending_enable
+# registers are the only loads of scan_en.
 set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max 400 [get_ports scan_phase]

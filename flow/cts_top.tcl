@@ -16,8 +16,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # Mode pins held as in func; only the scan enable is free, so that buffering sees its net and hold
-# repair sees the shift paths into SI. The shift-mode scan enable has eight core cycles, so its
-# setup is not repaired here.
+# repair sees the shift paths into SI. The registered scan enable has four core cycles in the test
+# modes, and the tree stage repairs no setup, so setup from scan_en is cut here.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]

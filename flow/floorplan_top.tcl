@@ -6,10 +6,11 @@ link_design hermit_ppu
 set_dont_use $dont_use_cells
 
 set scan_enable_name scan_enable
-# The clock controller and the synchronizers stay plain, off the chains. Flattening names the
-# controller's scan enable and phase registers after the top's wires, and each partition's reset
-# pipe runs on that partition's phase, so those are named here too.
-set scan_exclude {u_clock_control|sync|u_tap|^scan_enable\$|^scan_phase\$|g_partition_reset}
+# Registers kept plain, off the chains: the clock controller (flattening names its phase marker
+# after the top's scan_phase wire), each partition's reset pipe, which runs on that partition's
+# phase, and the first stage of every data synchronizer, which may feed nothing but its second
+# stage. Asynchronously reset flops have no scan twin and stay plain without a pattern.
+set scan_exclude {^u_clock_control\.|^scan_phase\$|^g_partition_reset|\.first_stage}
 source flow/scan_replace.tcl
 
 # Sizes: partitions from their abstract, the spine from the top's own instances at 55%

@@ -1,10 +1,12 @@
 # Mode pins in the flow's own sessions
 #
-# Sign-off holds the mode pins in each mode by case analysis. The flow frees the scan enable (at
-# the top also the clock controller's scan enable register) so that hold repair sees the shift
-# paths into SI, and cuts their setup, which the controller gives eight core cycles and sign-off
-# times in shift mode. In the partition test_mode and mbist_enable are free too; at the top
-# test_mode drives the clock muxes and stays held.
+# Sign-off holds the mode pins by case analysis in the functional modes. The flow frees the scan
+# enable (at the top also the clock controller's scan enable register) so that hold repair sees
+# the shift paths into SI, and cuts their setup, which the controller gives four core cycles and
+# sign-off times in the test modes. At the top the scan_en port keeps its setup, because its only
+# loads are the controller's two registers that sample it every core cycle in the test modes. In
+# the partition test_mode and mbist_enable are free too; at the top test_mode drives the clock
+# muxes and stays held.
 proc free_mode_pins {} {
     if {$::level eq "camera_partition"} {
         unset_case_analysis [get_ports -quiet {test_mode scan_en mbist_enable}]
@@ -13,9 +15,51 @@ proc free_mode_pins {} {
         set register [get_pins {scan_enable$_DFF_P*/QN}]
         unset_case_analysis [get_ports scan_en]
         unset_case_analysis $register
-        set_false_path -setup -from [get_ports scan_en]
         set_false_path -setup -through $register
+        free_scan_enable_gates
     }
+}
+
+# scan_en into the clock controller
+# test_mode at 0 fixes the controller's next state, so the gates between scan_en and the
+# registers that sample it would pass no path. Their other inputs are set unknown, so that repair
+# sees the setup and hold from scan_en that the test modes time.
+proc free_scan_enable_gates {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set cone [dict create]
+    set gates {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        dict set cone [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]
+                || [lsearch -exact $gates $inst] >= 0} {
+                continue
+            }
+            lappend gates $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set side_inputs {}
+    foreach inst $gates {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $cone [[$iterm getNet] getName]]} {
+                lappend side_inputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {[llength $side_inputs] > 0} {
+        set_logic_dc $side_inputs
+    }
+    puts "scan_en: [llength $gates] gates to the clock controller, [llength $side_inputs] side inputs left unknown"
 }
 
 # Hold repair at the top with the test clock muxes passing phase 0, so that paths into and out

@@ -1,5 +1,6 @@
 # Swap every plain flop that has a scan twin for it, and tie its scan enable to the scan enable net.
-# Flops of the clock controller and of synchronizers keep their plain masters, so they stay off the chains.
+# Flops whose names match scan_exclude keep their plain masters, so they stay off the chains. The
+# kit has no scan flop with an asynchronous set or reset, so those flops (DFFASRHQN) stay plain too.
 set block [ord::get_db_block]
 set db [ord::get_db]
 # The partition takes its scan enable from its port, the top from the clock controller's register
@@ -11,8 +12,13 @@ if {$scan_enable_port ne "NULL"} {
 }
 set swapped 0
 set kept 0
+set asynchronous 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $master]} {
+        incr asynchronous
+        continue
+    }
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size vt]} {
         continue
     }
@@ -35,4 +41,4 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm SE] connect $scan_enable_net
     incr swapped
 }
-puts "scan_replace: $swapped flops swapped to SDFH, $kept kept plain"
+puts "scan_replace: $swapped flops swapped to SDFH, $kept kept plain by name, $asynchronous asynchronously reset"

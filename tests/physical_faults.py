@@ -62,6 +62,29 @@ def cut_top_chain(db, block):
     raise RuntimeError("no top flop follows another")
 
 
+def plain_tap_flop(db, block):
+    # A flop of the TAP's data register back to its plain master, with its functional nets, as
+    # a scan exclusion that matched the TAP's name left it
+    def twin(inst):
+        return db.findMaster(inst.getMaster().getName().replace("SDFH", "DFFHQN"))
+
+    flops = sorted((inst for inst in block.getInsts()
+                    if inst.getMaster().getName().startswith("SDFH") and twin(inst) is not None),
+                   key=lambda inst: (not inst.getName().startswith("u_tap.data_shift"), inst.getName()))
+    if not flops:
+        raise RuntimeError("no scan flop with a plain twin")
+    flop = flops[0]
+    name = flop.getName()
+    plain = twin(flop)
+    nets = {pin: flop.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
+    odb.dbInst_destroy(flop)
+    inst = odb.dbInst_create(block, plain, name)
+    for pin, net in nets.items():
+        if net is not None:
+            inst.findITerm(pin).connect(net)
+    return f"{name} plain"
+
+
 def reserved_stripes(block):
     return sorted((obstruction for obstruction in block.getObstructions()
                    if obstruction.getBBox().getTechLayer().getName() == "M7"),
@@ -108,6 +131,7 @@ DAMAGES = {
     "outline": squash_core,
     "channel": widen_die,
     "chain": cut_top_chain,
+    "plain": plain_tap_flop,
     "stripe": drop_stripe,
     "strap": strap_in_stripe,
     "route": route_in_stripe,

@@ -98,8 +98,8 @@ def test_missing_database_fails(folder):
 def test_top_database():
     result = openroad_python(CHECKS / "physical.py", TOP_DB, "--partition", PARTITION_DB)
     found = verdicts(result.stdout)
-    assert set(found) == {"scan chains", "chain length", "chain balance", "hold buffers", "SLVT share",
-                          "channels", "reserved tracks"}
+    assert set(found) == {"plain flops", "scan chains", "chain length", "chain balance", "hold buffers",
+                          "SLVT share", "channels", "reserved tracks"}
     assert result.returncode == (1 if "FAIL" in found.values() else 0)
 
 
@@ -108,6 +108,15 @@ def test_top_chains_need_the_partition():
     result = openroad_python(CHECKS / "physical.py", TOP_DB, "--only", "chain length")
     assert result.returncode == 1
     assert "could not run" in result.stdout
+
+
+@needs(TOP_DB)
+def test_top_plain_flop_is_caught(folder):
+    # A TAP data register flop left plain, as a scan exclusion that matched u_tap once left all of them
+    result = openroad_python(CHECKS / "physical.py", damaged("plain", TOP_DB, folder), "--only", "plain flops")
+    assert result.returncode == 1
+    assert verdicts(result.stdout) == {"plain flops": "FAIL"}
+    assert "1 others (first u_tap.data_shift" in result.stdout
 
 
 @needs(TOP_DB, PARTITION_DB)

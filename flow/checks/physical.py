@@ -31,6 +31,18 @@ SLVT_MASTER = re.compile(r"_ASAP7_75t_SL$")
 # Fill, decap and taps are not logic, so they count in no share
 PHYSICAL_ONLY = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
 
+# Registers that the floorplan document keeps off the top's chains. Asynchronously reset flops
+# (the kit has no scan flop with a set or reset) are plain as a class; every other plain register
+# must be named here.
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
+SCAN_FLOP = re.compile(r"^SDF")
+ASYNCHRONOUS_PINS = ("SETN", "RESETN")
+PLAIN_AT_TOP = (
+    ("clock controller", re.compile(r"^u_clock_control\.|^scan_phase\$")),
+    ("partition reset pipes", re.compile(r"^g_partition_reset")),
+    ("synchronizer first stages", re.compile(r"\.first_stage")),
+)
+
 
 def percent(value):
     return f"{100 * value:.2f}%"
@@ -101,6 +113,43 @@ def slvt_share(level, options):
     return figure, share <= SLVT_SHARE
 
 
+# Plain registers at the top
+
+def asynchronously_reset(inst):
+    for name in ASYNCHRONOUS_PINS:
+        iterm = inst.findITerm(name)
+        net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            continue
+        driver = driver_of(net)
+        if net.getBTerms() or driver is None or not driver.getInst().getMaster().getName().startswith("TIE"):
+            return True
+    return False
+
+
+def plain_flops(level, options):
+    counts = {"asynchronously reset": 0}
+    counts.update((group, 0) for group, _ in PLAIN_AT_TOP)
+    unlisted = []
+    for inst in level.insts:
+        master = inst.getMaster().getName()
+        if not REGISTER.match(master) or SCAN_FLOP.match(master):
+            continue
+        if asynchronously_reset(inst):
+            counts["asynchronously reset"] += 1
+            continue
+        group = next((group for group, pattern in PLAIN_AT_TOP if pattern.search(inst.getName())), None)
+        if group is None:
+            unlisted.append(inst.getName())
+        else:
+            counts[group] += 1
+    listed = ", ".join(f"{count} {group}" for group, count in counts.items())
+    figure = f"{sum(counts.values()) + len(unlisted)} plain registers: {listed}, {len(unlisted)} others"
+    if unlisted:
+        figure += f" (first {sorted(unlisted)[0]})"
+    return figure, not unlisted
+
+
 # Partition outline, read from the floorplan database
 
 def floorplan_figure(options, check):
@@ -135,7 +184,7 @@ def driver_of(net):
     return drivers[0] if len(drivers) == 1 else None
 
 
-def trace_top_chain(level, port, chains_per_partition):
+def trace_top_chain(level, port, chains_per_partition, on_chains):
     # From scan_out[i] back to scan_in[i]: a top segment first, then chain j of partition k,
     # where i = k * chains_per_partition + j. Buffers and inverters are passed through.
     index = check_floorplan.bus_index(port)
@@ -168,6 +217,7 @@ def trace_top_chain(level, port, chains_per_partition):
             if partition is not None:
                 return None, f"chain {index} has top flop {inst.getName()} ahead of {expected}"
             top_flops += 1
+            on_chains.add(inst.getId())
             net = inst.findITerm("SI").getNet()
             where = f"{inst.getName()}/SI"
             continue
@@ -199,27 +249,31 @@ def top_chains(level, options):
             raise ValueError(f"the partition database has {len(inside)} chains, the top expects {per_partition}")
         lengths = {}
         faults = []
+        on_chains = set()
         for port in outputs:
-            result, fault = trace_top_chain(level, port, per_partition)
+            result, fault = trace_top_chain(level, port, per_partition, on_chains)
             if fault:
                 faults.append(fault)
                 continue
             top_flops, chain = result
             lengths[check_floorplan.bus_index(port)] = (inside[chain], top_flops)
-        level.traced = (lengths, faults, len(outputs))
+        level.traced = (lengths, faults, len(outputs), on_chains)
     return level.traced
 
 
 def scan_chains(level, options):
-    lengths, faults, count = top_chains(level, options)
-    figure = f"{count} chains, {len(lengths)} run from scan_in through their partition and a top segment to scan_out"
+    lengths, faults, count, on_chains = top_chains(level, options)
+    scan_flops = [inst for inst in level.insts if SCAN_FLOP.match(inst.getMaster().getName())]
+    off_chains = sum(1 for inst in scan_flops if inst.getId() not in on_chains)
+    figure = (f"{count} chains, {len(lengths)} run from scan_in through their partition and a top segment to scan_out, "
+              f"{off_chains} of {len(scan_flops)} top scan flops on none")
     if faults:
         figure += f", {len(faults)} do not ({faults[0]})"
-    return figure, not faults and len(lengths) == count
+    return figure, not faults and len(lengths) == count and off_chains == 0
 
 
 def chain_length(level, options):
-    lengths, faults, count = top_chains(level, options)
+    lengths, faults, count, _ = top_chains(level, options)
     if not lengths:
         return "no whole chain", False
     whole = {index: inside + top for index, (inside, top) in lengths.items()}
@@ -233,7 +287,7 @@ def chain_length(level, options):
 
 
 def chain_balance(level, options):
-    lengths, faults, count = top_chains(level, options)
+    lengths, faults, count, _ = top_chains(level, options)
     whole = [inside + top for inside, top in lengths.values()]
     if not whole or min(whole) == 0:
         return "no whole chain", False
@@ -431,6 +485,7 @@ CHECKS = {
         ("SLVT share", slvt_share),
     ),
     TOP: (
+        ("plain flops", plain_flops),
         ("scan chains", scan_chains),
         ("chain length", chain_length),
         ("chain balance", chain_balance),
