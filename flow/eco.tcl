@@ -116,11 +116,12 @@ if {$level eq "hermit_ppu"} {
                 lappend moved_buffers $buffer
             }
         }
-        # Chain ends more than 40 ps from their clock's mean arrival at SS move to a leaf nearer it
-        # (flow/port_skew.tcl): sign-off's port skew limit is 50 ps, and top_signoff_8 read 54.8
+        # Chain ends more than 40 ps from their clock's mean arrival at SS move to a leaf nearer it,
+        # within 30 um and at most 45 ps of slew at TT (flow/port_skew.tcl): sign-off's port skew
+        # limit is 50 ps, and top_signoff_8 read 54.8
         source flow/port_skew.tcl
         foreach clock {core_clk reg_clk tck} {
-            fix_chain_end_skew $clock slow 40.0 50.0
+            fix_chain_end_skew $clock slow 40.0 30.0 1 45.0
         }
     }
     set moved_names [lmap inst $moved_buffers {$inst getName}]
@@ -385,6 +386,6 @@ if {$round >= 2 && $level eq "hermit_ppu"} {
     puts "eco: [llength $over] clock leaves over 60 ps at the typical corner after the round"
     source flow/port_skew.tcl
     foreach clock {core_clk reg_clk tck} {
-        fix_chain_end_skew $clock slow 40.0 50.0 0
+        fix_chain_end_skew $clock slow 40.0 30.0 0
     }
 }

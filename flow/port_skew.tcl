@@ -56,15 +56,48 @@ proc register_arrivals {clock corner} {
     return $arrivals
 }
 
+# Worst sink slew at one corner of every clock net, in ps, by its name in the database
+proc clock_net_slews {corner} {
+    global block
+    set worst [dict create]
+    foreach pin [get_pins -hierarchical -quiet */CLK] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_slews -corner $corner $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text - - rise - fall]} {
+            error "port_skew: can't read the slew of [get_full_name $pin]: $text"
+        }
+        set name [get_full_name $net]
+        if {[$block findNet $name] eq "NULL"} {
+            set name [string map {[ \\[ ] \\]} $name]
+        }
+        set slew [expr {max($rise, $fall)}]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+            dict set worst $name $slew
+        }
+    }
+    return $worst
+}
+
 proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # Moves the chain ends of one clock over limit_ps from its registers' mean; returns their names.
 # With apply 0 it only names them (the report after a round).
-proc fix_chain_end_skew {clock corner limit_ps reach_um {apply 1}} {
+# A leaf takes a moved register only while its worst sink slew at the typical corner is at most
+# slew_ps. On the sixth layout's third round, with a reach of 50 um and no such bound, two receiving
+# leaves came out at 65.7 and 65.5 ps, against sign-off's 60 ps at TT. The bound and a shorter reach
+# are meant to keep a leaf that takes the register's pin and its wire under the 55 ps at which the
+# round splits leaves; the report after the round lists every leaf over 60 ps.
+proc fix_chain_end_skew {clock corner limit_ps reach_um {apply 1} {slew_ps 45.0}} {
     global block
     set arrivals [register_arrivals $clock $corner]
+    set slews [expr {$apply ? [clock_net_slews typical] : [dict create]}]
     set mean [mean_of [dict values $arrivals]]
     set reach [ord::microns_to_dbu $reach_um]
     puts [format "port_skew: %d registers of %s, mean arrival %.1f ps at the %s corner" [dict size $arrivals] $clock $mean $corner]
@@ -121,6 +154,9 @@ proc fix_chain_end_skew {clock corner limit_ps reach_um {apply 1}} {
             if {abs($dx - $x) + abs($dy - $y) > $reach} {
                 continue
             }
+            if {![dict exists $slews [$net getName]] || [dict get $slews [$net getName]] > $slew_ps} {
+                continue
+            }
             set gap [expr {abs([mean_of $sinks] - $mean)}]
             if {$gap < $best_gap} {
                 set best $net
@@ -128,8 +164,8 @@ proc fix_chain_end_skew {clock corner limit_ps reach_um {apply 1}} {
             }
         }
         if {$best eq "" || $best_gap > $limit_ps} {
-            puts [format "port_skew: %s ends on %s, %.1f ps from the mean; no leaf within %.0f um comes within %.0f ps: left" \
-                [$bterm getName] $name [expr {$own - $mean}] $reach_um $limit_ps]
+            puts [format "port_skew: %s ends on %s, %.1f ps from the mean; no leaf within %.0f um and %.0f ps of slew comes within %.0f ps: left" \
+                [$bterm getName] $name [expr {$own - $mean}] $reach_um $slew_ps $limit_ps]
             continue
         }
         $clk disconnect
