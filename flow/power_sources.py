@@ -7,9 +7,8 @@ Run as: openroad -exit -no_init -python flow/power_sources.py DATABASE CONFIG
 import re
 import sys
 
-import odb
-
-# The bump array of the requirements: 50 um pitch over the block, VDD and VSS alternating
+# The bump array of the requirements: 50 um pitch over the block, VDD and VSS alternating, with
+# the pad size of the floorplan document. The IR check reads these figures too.
 PITCH = 50.0
 PAD = 16.0
 STEP = 4.0
@@ -69,6 +68,9 @@ def feed_points(block, dbu):
 
 
 def main():
+    # odb comes with openroad's Python, which the IR check, importing the figures above, doesn't run in
+    import odb
+
     database, config = sys.argv[1], sys.argv[2]
     db = odb.read_db(odb.dbDatabase.create(), database)
     block = db.getChip().getBlock()

@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 import session  # noqa: E402
+from power_sources import LAYER as BUMP_LAYER, PAD as BUMP_SIZE_UM, PITCH as BUMP_PITCH_UM  # noqa: E402
 
 SCRIPT = Path(__file__).resolve().parent / "ir_drop.tcl"
 PARTITION = "camera_partition"
@@ -27,12 +29,6 @@ MEMORY_POWER = {
     "fakeram_256x128": 3.0e-3,
     "fakeram7_64x256": 3.0e-3,
 }
-
-# Bumps over the top, VDD and VSS alternating, landing on M9. The requirements give no pad size,
-# so the pad is taken as half the pitch.
-BUMP_PITCH_UM = 50.0
-BUMP_SIZE_UM = 25.0
-BUMP_LAYER = "M9"
 
 SUPPLY = {"TT": 0.70, "SS": 0.63, "FF": 0.77}
 MIN_ANNOTATED = 0.95

@@ -37,7 +37,8 @@ dict for {master target} $given {
     }
 }
 
-# Bumps at the top: as many pads as fit inside the die, centred on it, VDD and VSS alternating
+# Bumps at the top: the array that flow/power_sources.py gives sign-off, one bump for each whole
+# pitch of the die, centred on it, VDD and VSS alternating
 set sources {}
 if {[info exists ::env(BUMP_PITCH)]} {
     set dbu [$block getDbUnitsPerMicron]
@@ -46,8 +47,8 @@ if {[info exists ::env(BUMP_PITCH)]} {
     set size $::env(BUMP_SIZE)
     set width [ord::dbu_to_microns [$die dx]]
     set height [ord::dbu_to_microns [$die dy]]
-    set columns [expr {int(floor(($width - $size) / $pitch)) + 1}]
-    set rows [expr {int(floor(($height - $size) / $pitch)) + 1}]
+    set columns [expr {int(floor($width / $pitch))}]
+    set rows [expr {int(floor($height / $pitch))}]
     set x_first [expr {[ord::dbu_to_microns [$die xMin]] + ($width - ($columns - 1) * $pitch) / 2.0}]
     set y_first [expr {[ord::dbu_to_microns [$die yMin]] + ($height - ($rows - 1) * $pitch) / 2.0}]
     set top_layer [[ord::get_db_tech] findLayer $::env(BUMP_LAYER)]
