@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each case below was worked through the plan, shown to fail, and fixed in the plan before the RTL was written. A second set of cases (R1 to R4) came from a later reading of the plan, and S1 from working the staging memory's accesses through the throughput figure. The last column names the test or run that covers each case, and says so where that test does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each case below was worked through the plan, shown to fail, and fixed in the plan before the RTL was written. A second set of cases (R1 to R4) came from a later reading of the plan, and S1 from working the staging memory's accesses through the throughput figure. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +21,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Chains that enter later phases from phase 0 let data race through two flops in one shift.
      - serious
      - Chain j of camera k runs from ``scan_in`` through camera k on phase k and then through a top segment on phase 0 to ``scan_out``.
-     - scan shift simulation on the final netlist (not written yet)
+     - scan shift simulation through every chain of both levels' final netlists (``make scan-sim``), passing on the sixth layout (``top_signoff_8``)
    * - DR3
      - With the phase counter on a chain, scan data can park it at one value, so one gate opens every cycle and the others never.
      - serious
      - The clock controller is off the chains and reset by ``core_rst_n``.
-     - four-state shift simulation from reset (not written yet); the scan replacement script keeps the controller's flops plain
+     - four-state reset simulation of the top's final netlist and RTL (``make reset-sim``), which shifts 32 rounds from reset with unknown chains and checks one pulse per phase group in each, passing on the sixth layout (``top_signoff_8``); the scan replacement script keeps the controller's flops plain
    * - DR4
      - A change between shift and capture leaves 1 ns that no mode times, and phase groups can see different pulse counts.
      - serious
      - ``scan_en`` is registered, acts at the counter wrap, and all gates stay closed for two rounds around each change.
-     - clock controller unit test (``make unit-clock``) entered at each counter phase; shift, capture, shift simulation on the netlist (not written yet)
+     - clock controller unit test (``make unit-clock``) entered at each counter phase; shift, capture and shift on the top's final netlist, entered at each counter phase (``make capture-sim``), passing on the sixth layout (``top_signoff_8``)
    * - DR5
      - Points at the image border read the wrong edge or unwritten words, and a point landing below the image reads a wrapped pose group.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Two thirds of M7 in a 56 um spine cannot carry the buses at the busiest cut.
      - serious
      - The ``point_`` and ``ret_`` pins of all four cameras meet at the spine centre, and cuts are counted on M3, M5 and M7 together.
-     - top global routing (not run yet)
+     - top global route of the sixth layout, without overflow and with 32.88% of M7 used, and its detailed route with 0 violations (``top_route_7``)
    * - DR8
      - A column of four bank memories does not fit the partition's edge.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - No port shows the phase of the divided scan clocks, so shift edges and the effect of ``scan_en`` move by one core cycle with the reset release.
      - serious
      - The ``scan_phase`` port is high in the cycle in which phase 0 pulses, and the scan protocol is stated against it.
-     - clock controller unit test; shift simulation on the netlist (not written yet)
+     - clock controller unit test; scan shift simulation of the top's final netlist (``make scan-sim``), which checks ``scan_phase`` against the counter in every round, passing on the sixth layout (``top_signoff_8``)
    * - S1
      - The staging memory has one port, so the intake's writes and the four cameras' reads share one access a cycle. At 1.5 hits a point the cameras together get at most 0.6 points a cycle, below their 0.67.
      - minor

@@ -38,9 +38,9 @@ The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX
 
 Radar, register, TAP and the features of ``u_camera0`` and ``u_camera1`` pin out on the spine's north edge; painted output, the features of ``u_camera2`` and ``u_camera3``, and scan on its south edge. About 550 ports share each 85 um edge on M5. No port sits within 0.144 um (three tracks) of an M5 power strap, because the router could not reach ports beside the straps' ends without spacing violations. The radar staging memory sits toward the north, the odometry memory at the centre beside the pose interpolator, and the painted staging memory toward the south.
 
-One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes, a VSS strap on the left edge and a VDD strap on the right edge of every gap. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch, and M7 reaches down to the partitions' M6 pins. M8 and M9 carry no signals, so the mesh fills them densely: straps of 1.8 um every 5.6 um for each net on both layers. The deck allows no strap wider than 2 um on these layers and wants 1 um between straps longer than 1 um. At sign-off's 0.4 ohm a square a mesh with a 25 um pitch dropped 8.5% at the partitions' supply pins, against the top's share of 1.6%.
+One third of the M7 tracks over the whole block are kept for the NPU buses that cross it, as obstruction stripes of 2.56 um every 7.68 um (40 tracks of 120). The top's M7 power straps sit between these stripes, a VSS strap on the left edge and a VDD strap on the right edge of every gap. M8 and M9 form the power mesh, fed from the bump array at 50 um pitch through pads of 16 um, and M7 reaches down to the partitions' M6 pins. M8 and M9 carry no signals, so the mesh fills them densely: straps of 1.8 um every 5.6 um for each net on both layers. The deck allows no strap wider than 2 um on these layers and wants 1 um between straps longer than 1 um. At sign-off's 0.4 ohm a square a mesh with a 25 um pitch dropped 8.5% at the partitions' supply pins, against the top's share of 1.6%.
 
-Sign-off's drop analysis draws each partition's current from its M6 pins at the partition's middle column (x = 64.3 um for the western pair and 278.0 um for the eastern pair). Both columns fall inside reserved stripes, so what counts is how far the nearest M7 strap of each net lies from them. With 1.6 um mesh straps and an M7 pair in every other gap that distance was up to 5.2 um of M6, and ``top_signoff_2`` read 2.31% on VDD. The present straps are 0.7 to 2.5 um away. We compared grids with the flow's own drop analysis, using sign-off's resistances and the bumps as 16 um feed squares, on the placement of ``top_route_3`` with its grid drawn again for each:
+Sign-off's drop analysis draws each partition's current from its M6 pins at the partition's middle column (x = 64.3 um for the western pair and 278.0 um for the eastern pair). Both columns fall inside reserved stripes, so what counts is how far the nearest M7 strap of each net lies from them. With 1.6 um mesh straps and an M7 pair in every other gap that distance was up to 5.2 um of M6, and ``top_signoff_2`` read 2.31% on VDD. The present straps are 0.7 to 2.5 um away. We compared grids with the flow's own drop analysis, using sign-off's resistances and the bump pads as feed squares, on the placement of ``top_route_3`` with its grid drawn again for each:
 
 .. list-table::
    :header-rows: 1
@@ -66,18 +66,41 @@ The third row is the present grid. On the placement of ``top_route_4``, built wi
 Clocks and modes
 ----------------
 
-``core_clk`` enters the clock controller, which drives four integrated clock gates. Gate 0 clocks the top's registers and ``u_camera0``, and gate k clocks ``u_camera{k}``. In func and mbist every gate is open. In shift, gate k passes the core pulse at counter value k, so its clock is ``create_generated_clock -edges {1+2k 2+2k 9+2k}`` of ``core_clk``, and the phase groups are 1 ns apart. In capture all four gates pass counter value 0. In test mode ``reg_clk`` and ``tck`` are replaced by the phase 0 clock through clock muxes, so every register except the reset synchronizers, the clock controller and the TAP's asynchronously reset flops is on a chain.
+``core_clk`` enters the clock controller, which drives four integrated clock gates. Gate 0 clocks the top's registers and ``u_camera0``, and gate k clocks ``u_camera{k}``. In func and mbist every gate is open. In shift, gate k passes the core pulse at counter value k, so its clock is ``create_generated_clock -edges {1+2k 2+2k 9+2k}`` of ``core_clk``, and the phase groups are 1 ns apart. In capture all four gates pass counter value 0. In test mode ``reg_clk`` and ``tck`` are replaced by the phase 0 clock through clock muxes, so every scan flop of the top, the TAP's included, runs on phase 0 and the top's chain segments need no grouping by clock.
+
+Every register is on a chain except the ones below. The kit has no scan flop with an asynchronous set or reset, so every asynchronously reset register stays plain. The other groups are kept plain by name in the floorplan script (``scan_exclude``), and the top's physical check fails on any plain register outside this table. The counts are from the top's synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - reason
+     - count
+   * - asynchronously reset: both stages of the core and register reset synchronizers, the controller's scan enable, the TAP's state, instruction, BIST enable and start, and ``tdo``, the port openings (``radar_open``, ``feature_open``) and each feature skid's ``pin_ready``
+     - no scan flop with an asynchronous reset
+     - 25
+   * - the clock controller (``u_clock_control``, and ``scan_phase``, which flattening names after the port)
+     - it makes the phase clocks and the scan enable
+     - 8
+   * - the partitions' reset pipes (``g_partition_reset``)
+     - each runs on its own partition's phase
+     - 7 (synthesis merges the first register of partition 0, on phase 0, with the equal ``unit_root_rst_n``)
+   * - the first stage of each data synchronizer (``u_register_port.u_request_sync``, ``u_register_port.u_core_state_sync``, ``u_mbist.u_control_sync``, ``u_tap.u_done_sync``)
+     - a first stage may feed nothing but its second stage, so it can't drive a scan input
+     - 6
+
+The TAP's shift registers (``data_shift``, ``instruction_shift``) and the synchronizers' second stages are scanned like any other register.
 
 Each scan chain of camera k is launched on phase k and then passes through a top segment on phase 0, which samples at 4 ns what phase k launched at k ns. This gives 4-k ns of setup and k ns of hold margin at each crossing.
 
-``scan_en`` is registered in the clock controller and changes only at a counter wrap, with all four gates closed for the round before and the round after the change. The registered scan enable therefore has at least four core cycles before the next pulse that uses it.
+``scan_en`` is registered in the clock controller and changes only at a counter wrap, with all four gates closed for the round before and the round after the change. The registered scan enable therefore has at least four core cycles before the next pulse that uses it. The port itself is sampled in every core cycle by the controller's ``change_state`` and ``pending_enable`` registers, so shift and capture time it as an input on ``core_clk`` with the test ports' budget of 400 ps. Func and mbist hold it at 0.
 
 Partition clock tree and routing
 --------------------------------
 
 The partition's tree starts at the ``clk`` pin with a BUFx12 root and trunk and BUFx8 leaves over clusters of at most 20 sinks, four to five levels deep. The tree builder would give the eleven memories a tree of their own that reaches them well ahead of the registers, so their clock pins are taken off before the tree is built, and each memory then gets its own buffer on the net of the nearest leaf buffer. On the routed partition the mean insertion delay is 237 ps at SS (173 ps at TT, 138 ps at FF), the skew is 36 ps, and the memories are clocked 8 to 41 ps after the registers' mean. The top's tree gives this insertion delay back at each partition's clock pin.
 
-Every switching port gets a buffer before the tree, because the electrical checks want one at each port. Hold is repaired at SS and FF together with 15 ps beyond the 8 ps uncertainty, since timing inside the top reads a few picoseconds worse than the block alone. The flow's own sessions leave ``test_mode`` and ``scan_en`` free, so that hold repair sees the shift paths into the scan inputs, and cut setup from ``scan_en``, which sign-off holds constant in every mode and the clock controller gives eight core cycles.
+Every switching port gets a buffer before the tree, because the electrical checks want one at each port. Hold is repaired at SS and FF together with 15 ps beyond the 8 ps uncertainty, since timing inside the top reads a few picoseconds worse than the block alone. The flow's own sessions leave ``test_mode`` and ``scan_en`` free, so that hold repair sees the shift paths into the scan inputs, and cut setup through the controller's registered scan enable, which the controller gives four core cycles.
 
 Signals route on M2 to M6 with global-route capacity reductions of 0.50 on M2, 0.35 on M3, 0.15 on M4 and 0.10 on M5 and M6. A flat 0.25 left M5 and M6 almost empty and M2 and M3 crowded. The memories have no layout in the kit, so the GDS keeps them as empty cells, as sign-off reads a kit memory from its abstract.
 
@@ -109,4 +132,4 @@ The tree builder would make the partitions, the three memories and the test cloc
 
 Delay buffers are added one at a time until the arrival is within 6 ps of the target, so a chain can end up to one buffer late: the partitions' pins arrive at 382.4 to 394.2 ps against 383.1 ps, and the controller's branch at 425.1 ps against 420.8 ps (``top_route_4``). In shift mode, phase group 0 (spine registers, ``u_camera0`` and the two muxed branches) then spans 61 ps of late arrival at SS, and groups 1 to 3 span under 10 ps each, against the 100 ps that the specification allows.
 
-OpenSTA disables a clock gate's rising-edge arc when the gate's enable is held at 1, which is what ``test_mode`` at 0 does to the phase gates in func and mbist, so ``core_clk`` would stop at the gates. The flow's sessions therefore leave the four enables unknown (``FLOW_GATED_CLOCKS=free``, ``set_logic_dc``), and ``core_clk`` reaches every register from its port, as in sign-off. Only the tree builder's step names each gate's output as a clock of its own (``FLOW_GATED_CLOCKS=named``), to find the gated nets. Up to ``top_route_3`` every later step used those named clocks too. They started at their gates with no source latency, so the balance stage put the clock controller's branch about 230 ps ahead of the spine, and sign-off read -130.7 ps of hold from the core reset synchronizer into the spine where the flow read +74.6 ps. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session. Neither pass sees the scan inputs of partitions 1 to 3 as shift times them. Shift times them on phase k, whose mean arrival sign-off takes at the partition's reset pipe flops at the end of its clock chain, about the partition's insertion delay (130 ps) ahead of its registers, so on ``top_route_4`` they missed shift hold by up to 44.9 ps at SS by placement estimate.
+OpenSTA disables a clock gate's rising-edge arc when the gate's enable is held at 1, which is what ``test_mode`` at 0 does to the phase gates in func and mbist, so ``core_clk`` would stop at the gates. The flow's sessions therefore leave the four enables unknown (``FLOW_GATED_CLOCKS=free``, ``set_logic_dc``), and ``core_clk`` reaches every register from its port, as in sign-off. Only the tree builder's step names each gate's output as a clock of its own (``FLOW_GATED_CLOCKS=named``), to find the gated nets. Up to ``top_route_3`` every later step used those named clocks too. They started at their gates with no source latency, so the balance stage put the clock controller's branch about 230 ps ahead of the spine, and sign-off read -130.7 ps of hold from the core reset synchronizer into the spine where the flow read +74.6 ps. At the top, func's ``test_mode`` at 0 fixes the clock controller's next state, so the flow's sessions leave the other inputs of the gates between ``scan_en`` and the controller's registers unknown, and repair those paths for setup and hold as the test modes time them. Hold is repaired twice: in func, and with the clock muxes' selects held to phase 0, so that paths into and out of the ``reg_clk`` and ``tck`` branches are repaired too. That second pass leaves port paths out, because the test modes' port budgets can't be read in the same session. Neither pass sees the scan inputs of partitions 1 to 3 as shift times them. Shift times them on phase k, whose mean arrival sign-off takes at the partition's reset pipe flops at the end of its clock chain, about the partition's insertion delay (130 ps) ahead of its registers, so on ``top_route_4`` they missed shift hold by up to 44.9 ps at SS by placement estimate.

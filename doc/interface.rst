@@ -172,11 +172,11 @@ Points of a frame are numbered from 0 (the sequence number, 16 bits) in arrival 
 Feature maps
 ------------
 
-Each camera k has its own port ``featk_``. A beat moves in a cycle where ``featk_valid`` and ``featk_ready`` are both high. One beat is one pixel of the 60x32 map in raster order (row 0 columns 0 to 59, then row 1), so a map is 1,920 beats. Channel c of the pixel is ``featk_data[8c+7:8c]``, a signed INT8.
+Each camera k has its own port ``featk_``. A beat moves in a cycle where ``featk_valid`` and ``featk_ready`` are both high. ``featk_valid`` may fall, and ``featk_data`` and ``featk_last`` change, before a beat is taken. One beat is one pixel of the 60x32 map in raster order (row 0 columns 0 to 59, then row 1), so a map is 1,920 beats. Channel c of the pixel is ``featk_data[8c+7:8c]``, a signed INT8.
 
 ``featk_last`` marks beat 1,919. A map ends at the beat with ``featk_last`` or at beat 1,919, whichever comes first. If the two disagree, bit 2 of the partition's ``STATUS`` register is set and the map is taken as it stands (pixels not written keep their old value).
 
-``featk_ready`` is high only while camera k has no complete map. It falls after a map's last beat and rises again when camera k has returned the end-of-frame marker of the frame painted with that map. A map that ends at beat 1,919 without ``featk_last`` is complete only once its last beat has passed the port register, so ``featk_ready`` can stay high for a few cycles more and take the first beats of the next map. Those beats are held in the partition and written after the release, so the next map may follow at once. Maps and radar frames pair in order: map n of camera k paints radar frame n.
+``featk_ready`` is high only while camera k has no complete map. It falls after a map's last beat and rises again when camera k has returned the end-of-frame marker of the frame painted with that map. A map that ends at beat 1,919 without ``featk_last`` is complete only once its last beat has passed the port register, so ``featk_ready`` can stay high for up to 5 cycles more and take up to 5 beats of the next map. Those beats are held in the partition and written after the release, so the next map may follow at once. Maps and radar frames pair in order: map n of camera k paints radar frame n.
 
 Painted output
 --------------
@@ -227,7 +227,9 @@ Register port
 
 The port runs on ``reg_clk`` with a four-phase handshake. The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable. The block performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read. The requester then lowers ``csr_req``, and the block lowers ``csr_ack``. A new request may start once ``csr_ack`` is low. Addresses are word addresses. Unmapped addresses read 0 and ignore writes, and are acknowledged. ``csr_rdata`` is 0 after a write.
 
-An access takes about 12 ``reg_clk`` cycles, because it crosses into the core domain and back. Writes to one register land in the order they are acknowledged. A register access and the data path never meet on a register except as stated below.
+An access takes about 12 ``reg_clk`` cycles, because it crosses into the core domain and back. Writes to one register land in the order they are acknowledged.
+
+``CTRL`` and the camera geometry (planes included) may be written only while no frame is in the intake or the pose interpolator, for example after the ``paint_tlast`` beat of the last frame sent and before the next frame's first radar beat. A write at another time gives undefined results for the frames in flight. A read of a counter or status bit returns its value in one cycle of the access. Where else an access and the data path meet, on the partition registers and the odometry history, the outcome is given with those registers below.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -263,7 +265,7 @@ Top registers
    * - 0x0004
      - ``ODO_INDEX``
      - RW
-     - 0
+     - undefined until written, kept by the core reset
      - bits 5:0 odometry entry to write or load
    * - 0x0005
      - ``ODO_LOAD``
@@ -273,8 +275,10 @@ Top registers
    * - 0x0008 to 0x000F
      - ``ODO_DATA0`` to ``ODO_DATA7``
      - RW
-     - 0
+     - undefined until written or loaded, kept by the core reset
      - holding register, word w is entry bits 32w+31:32w; a write to ``ODO_DATA7`` stores the whole holding register into entry ``ODO_INDEX`` and then increments ``ODO_INDEX`` (modulo 64)
+
+``POINTS`` and ``STATUS`` bits 15:8 count a point or a frame when the intake starts to process the beat that carries it (for a frame, its ``radar_tlast`` beat). That can be some microseconds after the handshake while the intake waits, for example for the pose interpolator to take a frame start or for room in the staging memory. Once the intake has drained, they match what the port took.
 
 Camera k's geometry is at 0x0100 + 0x20k:
 
@@ -296,7 +300,7 @@ Camera k's geometry is at 0x0100 + 0x20k:
    * - 0x0C
      - ``EXPOSURE_OFFSET``
      - 0
-     - start of group 0 after T0, signed microseconds
+     - start of group 0 after T0, signed microseconds, 32 bits
    * - 0x0D
      - ``GROUP_PERIOD``
      - 0
@@ -329,22 +333,22 @@ Camera k's partition registers are at 0x1000 + 0x100k and are reached over the p
      - ``FX``
      - RW
      - 0
-     - focal length in x, unsigned, 1/16 pixel
+     - focal length in x, unsigned, 1/16 pixel, bits 15:0
    * - 0x01
      - ``FY``
      - RW
      - 0
-     - focal length in y, unsigned, 1/16 pixel
+     - focal length in y, unsigned, 1/16 pixel, bits 15:0
    * - 0x02
      - ``CX``
      - RW
      - 0
-     - principal point x, signed, 1/16 pixel
+     - principal point x, signed, 1/16 pixel, bits 15:0
    * - 0x03
      - ``CY``
      - RW
      - 0
-     - principal point y, signed, 1/16 pixel
+     - principal point y, signed, 1/16 pixel, bits 15:0
    * - 0x04
      - ``GUESS``
      - RW
@@ -364,7 +368,7 @@ Camera k's partition registers are at 0x1000 + 0x100k and are reached over the p
      - ``STATUS``
      - RO, write clears bit 2
      - 0
-     - bit 0 map complete, bit 1 pose table complete, bit 2 map length error (sticky)
+     - bit 0 map complete, bit 1 pose table complete, bit 2 map length error (sticky, and set when an error meets the clearing write)
 
 A write to ``FX`` to ``GUESS`` while points of camera k are in flight takes effect for the points that start their first pass after it. Software normally writes them between frames.
 
@@ -411,11 +415,11 @@ Throughput
 
 A camera starts a projection pass every 3 cycles, so it paints one point every 6 cycles when points converge in two passes and every 9 at three. The staging memory has one port, so the intake's writes and the four cameras' reads share one access a cycle. With h camera hits a point, the four cameras together receive at most h/(1+h) points a cycle (0.6 at h = 1.5), just below their own limit of 4/6.
 
-A 16k-point frame with about 24k hits is painted within 60 us of the last feature beat when these conditions hold:
+A 16k-point frame with about 24k hits is painted within 60 us, counted from the last beat of the frame's four feature maps to the transfer of the frame's ``paint_tlast`` beat with ``paint_tready`` held high, when these conditions hold:
 
-- the busiest camera has at most 10,000 hits at two passes (6,667 at three);
+- the busiest camera has at most 9,000 hits at two passes (6,000 at three);
 - points of different cameras are interleaved in runs shorter than 256 staging entries;
-- the frame's radar points have arrived by the last feature beat.
+- the frame's first radar beat arrives by the last feature beat, and the radar source offers a beat whenever ``radar_tready`` is high.
 
 A frame sorted by azimuth breaks the second condition and takes longer. The 60 us figure is not promised for it.
 
@@ -432,15 +436,15 @@ Each reset asserts asynchronously and is released into its domain through a two-
      - effect
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - clears the intake, staging, dispatcher, pose interpolator, packer, all four cameras, the top and partition registers and the core side of the register port; frame and sequence numbers restart at 0; memory contents are kept but no longer valid, except the odometry history, which software may keep
+     - clears the intake, staging, dispatcher, pose interpolator, packer, all four cameras, the top and partition registers (except ``ODO_INDEX`` and the odometry holding register) and the core side of the register port. Frame and sequence numbers restart at 0. Memory contents are kept but are no longer valid, except the odometry history, which software may keep. A BIST run stops, its status clears and the memories return to the function, and if the enable and start bits are still set when the reset ends, the run starts again.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - clears the register side of the register port; ``csr_ack`` falls
    * - ``trst_n``
      - 20 ns, with or without ``tck``
-     - puts the TAP in Test-Logic-Reset with IDCODE selected and clears the BIST enable and start registers; a BIST run stops within 5 ``core_clk`` cycles and the memories return to the function
+     - puts the TAP in Test-Logic-Reset with IDCODE selected and clears the BIST enable and start registers; a BIST run stops within 5 ``core_clk`` cycles and the memories return to the function. It must be asserted at power-up, before the function is used, because the block has no power-on reset and a BIST enable bit left set hands the memories to the BIST.
 
-While ``core_rst_n`` is low, and for 8 ``core_clk`` cycles after its release, ``radar_tready`` and every ``featk_ready`` are low and ``paint_tvalid`` is low. A register request that arrives then is held and completed after the core reset ends. While ``reg_rst_n`` is low ``csr_ack`` is low and requests are ignored. A write that the core domain has already taken when ``reg_rst_n`` asserts is completed, and one that it has not is dropped; it is never applied in part. After ``reg_rst_n`` ends, the first request is taken once the core side of any earlier access has finished. The first access may start in the first ``reg_clk`` cycle after the release. The resets may be applied alone or together, in any order.
+While ``core_rst_n`` is low, and for 8 ``core_clk`` cycles after its release, ``radar_tready`` and every ``featk_ready`` are low and ``paint_tvalid`` is low. A register request that arrives then, or that the core domain has not yet taken when ``core_rst_n`` asserts, is held and completed after the core reset ends. An access that the core domain has already taken is acknowledged and never executed again, so it has taken effect once or not at all, and a read then returns its value or 0. A write to ``ODO_DATA7`` taken in this way can land in the holding register without being stored. The core reset keeps ``ODO_INDEX`` and the holding register, as it keeps the history, so a store after the reset goes to the entry that software addressed before it. While ``reg_rst_n`` is low ``csr_ack`` is low and requests are ignored. A write that the core domain has already taken when ``reg_rst_n`` asserts is completed, and one that it has not is dropped; it is never applied in part. After ``reg_rst_n`` ends, the first request is taken once the core side of any earlier access has finished. The first access may start in the first ``reg_clk`` cycle after the release. The resets may be applied alone or together, in any order.
 
 Memory BIST and the TAP
 -----------------------
@@ -469,16 +473,16 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111
      - 1 bit
 
-Every other code selects ``BYPASS``. A march element has bit 0 valid, bit 1 address order (0 up, 1 down), bits 4:2 operation count less one, and from bit 5 up to eight operations of 2 bits each, first operation lowest. In each operation the lower bit is the write flag and the upper bit the data polarity. Bits 23:21 are ignored. The elements run in order until the first invalid one. A run starts when the start bit is written to 1 with the enable bit set, and the done bit rises when the last element has finished on every memory. Memories are numbered 0 to 2 at the top (radar staging, odometry, painted staging) and 3 + 11k to 13 + 11k for camera k (feature banks 0 to 7, then pose table 0 to 2). The failing memory is the lowest-numbered one that failed.
+Every other code selects ``BYPASS``. Every data register shifts bit 0 first. A march element has bit 0 valid, bit 1 address order (0 up, 1 down), bits 4:2 operation count less one, and from bit 5 up to eight operations of 2 bits each, first operation lowest. In each operation the lower bit is the write flag and the upper bit the data polarity. Bits 23:21 are ignored. The elements run in order until the first invalid one. Each element sweeps addresses 0 to 255, up or down, with all its operations at each address, one operation a core cycle. A run starts when a write leaves the start and enable bits both 1 after they were not both 1, unless a run is in progress, so the two may be set in one write and a second write of start 1 starts nothing. The BIST engine broadcasts its first command at most 6 core cycles after the rising ``tck`` edge that leaves the Update-DR of that write, and loading each later element, and the invalid one that ends the program, takes one cycle more. The done bit rises when the last element has finished on every memory. Memories are numbered 0 to 2 at the top (radar staging, odometry, painted staging) and 3 + 11k to 13 + 11k for camera k (feature banks 0 to 7, then pose table 0 to 2). The failing memory is the lowest-numbered one that failed.
 
 While the BIST enable bit is set the memories belong to the BIST, and the data path must be idle. Painting results during a BIST run are undefined.
 
 Scan
 ----
 
-``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[44k+j]`` through camera k and then through a segment of the top to ``scan_out[44k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change. Outside test mode, with ``scan_en`` low, nothing reads ``scan_in``: its only loads are the scan inputs of scan flops, which select their functional data, so the functional and BIST modes time no setup from it and keep its hold check.
+``test_mode`` selects the test clocks. Scan enable takes effect only when the phase counter wraps, and the counter's phase is shown on ``scan_phase``. In shift, gate k passes one core pulse in four, at counter value k, and ``scan_in`` is sampled on phase k and ``scan_out`` launched on phase 0. Chain j of camera k runs from ``scan_in[44k+j]`` through camera k and then through a segment of the top to ``scan_out[44k+j]``. Scan flops have an inverting output, so a chain inverts its data an odd or even number of times as :doc:`specification` lists. When ``scan_en`` changes, all four gates stay closed for two counter rounds around the change. The clock controller samples ``scan_en`` at every ``core_clk`` edge in test mode and acts on it only at a wrap, so a change must meet the setup and hold of a ``core_clk`` input. Outside test mode, with ``scan_en`` low, nothing reads ``scan_in``: its only loads are the scan inputs of scan flops, which select their functional data, so the functional and BIST modes time no setup from it and keep its hold check.
 
-In test mode the register port and the TAP run on phase 0: the tester drives ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``, ``tms`` and ``tdi`` and samples ``csr_ack``, ``csr_rdata`` and ``tdo`` on phase 0, and holds ``trst_n`` low for as long as ``test_mode`` is 1, so that the TAP stays in Test-Logic-Reset. Test mode bypasses the core and register reset synchronizers, so the tester also holds ``core_rst_n`` and ``reg_rst_n`` high while ``test_mode`` is 1. The block is reset in the functional mode before ``test_mode`` rises. The registers that ``trst_n`` resets (state, instruction, BIST enable and start, and ``tdo``) are on no scan chain; the TAP's other registers are scanned on phase 0. Memory BIST runs in the functional mode.
+In test mode the register port and the TAP run on phase 0: the tester drives ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``, ``tms`` and ``tdi`` and samples ``csr_ack``, ``csr_rdata`` and ``tdo`` on phase 0, and holds ``trst_n`` low for as long as ``test_mode`` is 1, so that the TAP stays in Test-Logic-Reset. Test mode bypasses the core and register reset synchronizers, so the tester also holds ``core_rst_n`` and ``reg_rst_n`` high while ``test_mode`` is 1. The block is reset in the functional mode before ``test_mode`` rises. The registers that ``trst_n`` resets (state, instruction, BIST enable and start, and ``tdo``) are on no scan chain; the TAP's other registers are scanned on phase 0. The other registers that are on no chain are the clock controller, the partitions' reset pipes, the first stage of each synchronizer and every other asynchronously reset register, as the floorplan document lists them (section "Clocks and modes"). Memory BIST runs in the functional mode.
 
 Details
 -------
@@ -490,12 +494,12 @@ These rules settle cases that the sections above leave open. The testbench and t
 - The empty half of a ``paint_`` beat is all zeros. Reserved record bits are 0.
 - Register bits above a register's width read 0. ``ODO_INDEX`` ignores written bits above bit 5. A read of ``ODO_LOAD`` returns 0.
 - The acknowledge of an ``ODO_LOAD`` write comes after the holding register is loaded, so a read of ``ODO_DATA`` that follows sees the loaded entry.
-- A BIST run clears the status when it starts, and the done bit rises 32 core cycles after the last command. While the enable bit is set, writes to ``MBIST_PROGRAM`` and the background are ignored.
+- A BIST run clears the status when it starts, and the done bit rises 32 core cycles after the last command or, when an invalid element ends the program, after that element's load. While the enable bit is set, writes to ``MBIST_PROGRAM`` and the background are ignored.
 - ``paint_tdata`` and the ``featk_`` data registers have no reset, so their values are undefined while the matching valid is low. ``paint_tlast`` is low whenever ``paint_tvalid`` is low, except in the first cycle of a core reset.
 - Each top unit leaves reset 2 ``core_clk`` cycles after the core reset's synchronizer releases, and always at least one cycle before anything can send to it. The 16-cycle minimum core reset covers the deepest reset pipe.
 - Memory contents survive a core reset and the hand-over between the function and the BIST, so a march that starts with a read compares whatever the memory holds. Clearing the enable bit during a run stops it, and what it has written stays written.
 - Feature memory 2b+h of camera k (number 3 + 11k + 2b + h) holds words 256h to 256h+255 of bank b.
-- Outputs that are low during a reset fall at the first clock edge of their domain after the reset asserts, because their registers have synchronous resets. The clock controller's scan enable clears as soon as the core reset asserts, so that scan flops take their reset values at that first edge. Inside the block, a partition's handshake outputs fall at the second edge of its clock, because the partition registers its reset at the pin.
+- ``radar_tready`` and every ``featk_ready`` fall as soon as ``core_rst_n`` asserts, so no beat moves at the next edge. ``paint_tvalid`` falls at the first ``core_clk`` edge after the assertion, and ``csr_ack`` at the first ``reg_clk`` edge after ``reg_rst_n`` asserts, because their registers have synchronous resets. ``tdo`` falls as soon as ``trst_n`` asserts. The clock controller's scan enable clears as soon as the core reset asserts, so that scan flops take their reset values at the first ``core_clk`` edge. Inside the block, a partition's handshake outputs fall at the second edge of its clock, because the partition registers its reset at the pin.
 - A camera's ``pose_ready`` reaches the pose interpolator through two registers, so after group 127 the interpolator waits to see it low, and then high again, before it writes the next frame's table.
 - A change of ``FX``, ``FY``, ``CX`` or ``CY`` holds new points at the projection loop until the loop has drained, and then takes effect. ``GUESS`` is sampled as each point enters the loop.
 - A point dropped behind the camera or outside the image gives no record.

@@ -161,7 +161,7 @@ Every partition port is registered inside the partition, within a few microns of
 Buses between the spine and the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``feat_``, ``point_`` and ``ret_`` inside the block use a registered handshake. A beat moves in every cycle in which ``valid`` is high. The receiver raises ``ready`` only while it has room for at least 6 more beats, and the sender asserts ``valid`` only in cycles that follow, by its own register, a cycle with ``ready`` high. With a port register and a spine register on each side, up to 5 beats can arrive after the receiver's decision, so nothing is lost. The partition registers ``rst_n`` at its pin, so it takes no transfer in the first cycle after ``rst_n`` rises, and the spine sends none then.
+``feat_``, ``point_`` and ``ret_`` inside the block use a registered handshake. A beat moves in every cycle in which ``valid`` is high. The receiver raises ``ready`` only while it has room for at least 6 more beats, and the sender asserts ``valid`` only in cycles that follow, by its own register, a cycle with ``ready`` high. With a port register and a spine register on each side, up to 5 beats can arrive after the receiver's decision, so nothing is lost. The partition registers ``rst_n`` at its pin, so it takes no transfer in the first cycle after ``rst_n`` rises, and the spine sends none then. Beats in flight when ``rst_n`` falls are lost. The spine is reset with the partition, so neither side waits for them.
 
 ``pose_`` writes are accepted in every cycle. The top writes groups 0 to 127 in order, and the write of group 127 completes the table. The top writes only while ``pose_ready`` is high, and ``pose_ready`` falls when group 127 is written.
 
@@ -172,7 +172,7 @@ A staging word on ``point_data`` has x, y, z in bits 59:0 as in ``radar_tdata``,
 BIST command and status
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``mbist_command`` is broadcast to every memory collar, one command a cycle: bit 0 valid, bit 1 write, bits 9:2 address, bit 10 data polarity, bits 12:11 data background (0 solid, 1 checkerboard, 2 column stripe, 3 row stripe), bits 15:13 element and bit 16 clear. Bit b of the background pattern at address a is 0 for solid, (a[0] xor b[0]) for checkerboard, b[0] for column stripe and a[0] for row stripe, and the polarity inverts it. A collar ignores addresses at or beyond its memory's depth. It compares each read in the cycle after the read's data arrives and keeps the first failure until a clear. ``mbist_status`` gives bit 0 fail, bits 8:1 the address, bits 11:9 the element and bits 15:12 the lowest failing memory (0 to 10 in the order of :doc:`interface`).
+``mbist_command`` is broadcast to every memory collar, one command a cycle: bit 0 valid, bit 1 write, bits 9:2 address, bit 10 data polarity, bits 12:11 data background (0 solid, 1 checkerboard, 2 column stripe, 3 row stripe), bits 15:13 element and bit 16 clear, which acts whatever bit 0 is. Bit b of the background pattern at address a is 0 for solid, (a[0] xor b[0]) for checkerboard, b[0] for column stripe and a[0] for row stripe, and the polarity inverts it. A collar ignores addresses at or beyond its memory's depth. It compares each read in the cycle after the read's data arrives and keeps the first failure until a clear. ``mbist_status`` gives bit 0 fail, bits 8:1 the address, bits 11:9 the element and bits 15:12 the lowest failing memory (0 to 10 in the order of :doc:`interface`).
 
 Sizing
 ------

@@ -20,7 +20,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 |---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top +15.9 ps in func and mbist, +127.7 ps in shift and capture | `partition_rebuild_1`, `top_signoff_8` |
 | hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top +5.6 ps at FF in every mode, +30.5 ps at SS | `partition_rebuild_1`, `top_signoff_8` |
-| paint latency, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | `top_signoff_8` bench `workload` |
+| paint latency from the last feature beat to `paint_tlast`, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | `top_signoff_8` bench `workload` |
 | cycles a point per camera, two passes | at most 6.0 | 6.000 | bench `two_pass`, runs/bench_rate.rst |
 | cycles a point per camera, three passes | at most 9.0 | 9.000 | bench `three_pass` |
 | azimuth-sorted frame | information only | 94,150 ns | bench `sorted` |
