@@ -101,11 +101,11 @@
       "+test=two_pass",
       "+test=three_pass",
       "+test=sorted",
-      "+test=frames",
+      "+test=frames,late_maps",
       "+test=edges",
       "+test=passes",
-      "+test=odometry",
-      "+test=resets",
+      "+test=odometry,access_reset",
+      "+test=resets,reset_handshake",
       "+test=tap",
       "+test=view",
       "+test=sparse"

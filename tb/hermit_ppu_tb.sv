@@ -1,9 +1,9 @@
 `timescale 1ns / 1ps
 
-// Top-level testbench of hermit_ppu. Each run loads one case from
-// tests/cases/<case>/, writes its registers, streams its radar frames and
-// feature maps into the block, and checks every painted record, the frame
-// order on paint_ and the per-camera counters against the case. The runs
+// Top-level testbench of hermit_ppu. Most tests load one case from
+// tests/cases/<case>/, write its registers, stream its radar frames and
+// feature maps into the block, and check every painted record, the frame
+// order on paint_ and the per-camera counters against the case. The tests
 // differ in timing, in the resets and TAP work done around the traffic, and
 // in the figures they print.
 
@@ -45,6 +45,9 @@ module hermit_ppu_tb;
   localparam longint StallLimit = 30000;
   localparam int SweepCycles = 24;
   localparam int SparseGapCycles = 40;
+  localparam int MapDelayCycles = 300;
+  localparam int LateFrames = 8;
+  localparam int ReleaseCycles = 200;
 
   // Clocks and resets
   real core_period_ns = 1.0;
@@ -443,11 +446,9 @@ module hermit_ppu_tb;
     end
   endfunction
 
+  // The core reset keeps ODO_INDEX and the holding register with the history.
   function automatic void model_core_reset();
     register_model.delete();
-    odometry_holding = '0;
-    holding_known = 1'b1;
-    odometry_index = '0;
     for (int k = 0; k < 4; k++) begin
       painted_total[k] = 0;
       dropped_total[k] = 0;
@@ -513,8 +514,6 @@ module hermit_ppu_tb;
     if (!full) return;
     u_csr.expect_value(AddressStatus, 32'hFFFF_FFFF, 32'h0);
     u_csr.expect_value(AddressPoints, 32'hFFFF_FFFF, 32'h0);
-    u_csr.expect_value(AddressOdometryIndex, 32'hFFFF_FFFF, 32'h0);
-    for (int w = 0; w < 8; w++) u_csr.expect_value(AddressOdometryData + 16'(w), 32'hFFFF_FFFF, 32'h0);
     for (int k = 0; k < 4; k++) begin
       u_csr.expect_value(AddressCameraBase + 16'(32 * k), 32'hFFFF_FFFF, 32'h0);
       u_csr.expect_value(AddressCameraBase + 16'(32 * k + 12), 32'hFFFF_FFFF, 32'h0);
@@ -1423,32 +1422,347 @@ module hermit_ppu_tb;
     short_map(0);
   endtask
 
-  // Main sequence
-  initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.0;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("late_camera=%d", late_camera));
-    void'($value$plusargs("late_cycles=%d", late_cycles));
-    void'($value$plusargs("time_limit_ns=%f", time_limit_ns));
-    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    if (random_state == 0) random_state = 32'h1;
+  // Empty frames whose maps come MapDelayCycles after the frame's pose tables
+  // are complete, so each camera returns its marker a few cycles after its
+  // map's last beat. The cameras start their maps a few cycles apart, by a
+  // different step in each frame, to vary how the returns meet. A case frame
+  // with its maps follows.
+  task automatic send_map(input int camera, input int delay);
+    repeat (delay) @(posedge core_clk);
+    for (int beat = 0; beat < PixelsPerMap; beat++) begin
+      @(negedge core_clk);
+      feat_valid[camera] = 1'b1;
+      feat_data[camera] = {random_word(), random_word()};
+      feat_last[camera] = beat == PixelsPerMap - 1;
+      do @(posedge core_clk); while (!feat_ready[camera]);
+    end
+    maps_total[camera]++;
+    @(negedge core_clk);
+    feat_valid[camera] = 1'b0;
+    feat_last[camera] = 1'b0;
+  endtask
+
+  task automatic run_late_maps();
+    logic [31:0] data;
+    longint closed;
+    apply_registers(1'b1, 1'b1);
+    for (int frame = 0; frame < LateFrames; frame++) begin
+      u_paint.clear();
+      u_paint.start(frames_total[7:0], 1);
+      @(negedge core_clk);
+      radar_tvalid = 1'b1;
+      radar_tdata = 128'h1 << 120;
+      radar_tdata[91:60] = radar_beats[0][91:60];
+      radar_tlast = 1'b1;
+      do @(posedge core_clk); while (!radar_tready);
+      @(negedge core_clk);
+      radar_tvalid = 1'b0;
+      radar_tlast = 1'b0;
+
+      wait_pose_tables();
+      for (int k = 0; k < 4; k++) begin
+        u_csr.read(partition_address(k, OffsetPartitionStatus), data);
+        if (data[0]) fail($sformatf("camera %0d STATUS 0x%08h shows a map before frame %0d's was sent", k, data, frame));
+      end
+      repeat (MapDelayCycles) @(posedge core_clk);
+      fork
+        send_map(0, 0);
+        send_map(1, frame);
+        send_map(2, 2 * frame);
+        send_map(3, 3 * frame);
+      join
+
+      while (u_paint.frames_done < 1) @(posedge core_clk);
+      closed = cycle;
+      frames_total++;
+      for (int k = 0; k < 4; k++) begin
+        while (!feat_ready[k]) begin
+          if (cycle - closed > ReleaseCycles)
+            fail($sformatf("feat%0d_ready still low %0d cycles after empty frame %0d closed on paint_ (its map started %0d cycles after camera 0's), so the next map is never taken",
+                           k, ReleaseCycles, frame, k * frame));
+          @(posedge core_clk);
+        end
+      end
+    end
+    $display("%0d empty frames with late maps released", LateFrames);
+    run_pass();
+  endtask
+
+  // Core reset during register accesses
+  localparam int StoreSlot = 23;
+  localparam logic [15:0] ClearedRegister = 16'h012C;
+
+  function automatic logic [255:0] random_entry();
+    logic [255:0] value;
+    for (int w = 0; w < 8; w++) value[32 * w +: 32] = random_word();
+    return value;
+  endfunction
+
+  task automatic write_entry(input int slot, input logic [255:0] value);
+    write_register(AddressOdometryIndex, 32'(slot));
+    for (int w = 0; w < 8; w++) write_register(AddressOdometryData + 16'(w), value[32 * w +: 32]);
+  endtask
+
+  task automatic read_entry(input int slot, output logic [255:0] value);
+    write_register(AddressOdometryIndex, 32'(slot));
+    write_register(AddressOdometryLoad, 32'h0);
+    for (int w = 0; w < 8; w++) u_csr.read(AddressOdometryData + 16'(w), value[32 * w +: 32]);
+  endtask
+
+  task automatic expect_entry(input int slot, input string when);
+    logic [255:0] value;
+    read_entry(slot, value);
+    if (value != odometry_entry[slot])
+      fail($sformatf("odometry entry %0d changed %s: reads %064h, written %064h", slot, when, value, odometry_entry[slot]));
+  endtask
+
+  task automatic core_reset_for(input real length_ns);
+    set_core_reset(1'b0);
+    #(length_ns);
+    set_core_reset(1'b1);
+    model_core_reset();
+  endtask
+
+  // Words 0 to 6 of value are in the holding register and the ODO_DATA7
+  // write of word 7 has been acknowledged. Entry 0 is untouched, the store
+  // slot holds its old contents or value, and ODO_INDEX has moved on by one
+  // exactly when the store was done.
+  task automatic check_store(input logic [255:0] value, input bit must_land, input string when);
+    logic [31:0] index;
+    logic [255:0] entry;
+    bit landed;
+    u_csr.read(AddressOdometryIndex, index);
+    expect_entry(0, when);
+    read_entry(StoreSlot, entry);
+    if (entry == value) begin
+      landed = 1'b1;
+    end else if (entry == odometry_entry[StoreSlot]) begin
+      landed = 1'b0;
+    end else begin
+      fail($sformatf("odometry entry %0d reads %064h %s, neither its old %064h nor the new %064h",
+                     StoreSlot, entry, when, odometry_entry[StoreSlot], value));
+    end
+    if (must_land && !landed) fail($sformatf("acknowledged ODO_DATA7 write lost %s", when));
+    if (index != 32'(StoreSlot + 32'(landed)))
+      fail($sformatf("ODO_INDEX reads %0d %s with entry %0d %s", index, when, StoreSlot, landed ? "written" : "unchanged"));
+    odometry_entry[StoreSlot] = entry;
+  endtask
+
+  // From csr_req of an access to csr_ack falling, in ns
+  task automatic measure_access(output int span);
+    logic [31:0] data;
+    realtime start;
+    fork
+      u_csr.read(AddressId, data);
+      begin
+        wait (csr_req);
+        start = $realtime;
+      end
+    join
+    span = int'($ceil($realtime - start));
+  endtask
+
+  // A core reset in every ns of an ODO_DATA7 write and of a write to a
+  // register that the core reset clears, and a core reset between ODO_DATA6
+  // and ODO_DATA7. The reset lasts 16 to 20 ns.
+  task automatic run_access_reset();
+    logic [255:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic completed;
+    bit acknowledged;
+    int span;
+    int landed;
+    real offset;
+    string when;
+
+    // known contents at entry 0 and around the store slot
+    write_entry(0, random_entry());
+    for (int s = StoreSlot - 1; s <= StoreSlot + 2; s++) write_entry(s, random_entry());
+    measure_access(span);
+    span += 10;
+
+    // ODO_DATA7 write
+    landed = 0;
+    for (int delay = 0; delay <= span; delay++) begin
+      offset = 0.1 + real'(delay);
+      value = random_entry();
+      write_register(AddressOdometryIndex, 32'(StoreSlot));
+      for (int w = 0; w < 7; w++) write_register(AddressOdometryData + 16'(w), value[32 * w +: 32]);
+      acknowledged = 1'b0;
+      fork
+        u_csr.access(1'b1, AddressOdometryData + 16'd7, value[255:224], data, completed);
+        begin
+          wait (csr_req);
+          #(offset);
+          acknowledged = u_csr.ack_seen;
+          core_reset_for(16.0 + real'(delay % 5));
+        end
+      join
+      if (!completed) fail($sformatf("ODO_DATA7 write cut short by core_rst_n %0.1f ns after csr_req", offset));
+      wait_core_ready();
+      when = $sformatf("after core_rst_n %0.1f ns into the ODO_DATA7 write", offset);
+      check_store(value, acknowledged, when);
+      if (odometry_entry[StoreSlot] == value) landed++;
+    end
+    $display("core reset 0.1 to %0.1f ns into an ODO_DATA7 write: %0d of %0d stores done", real'(span) + 0.1, landed, span + 1);
+
+    // Between ODO_DATA6 and ODO_DATA7, with the last write arriving during
+    // the reset and after it
+    for (int late = 0; late < 2; late++) begin
+      value = random_entry();
+      write_register(AddressOdometryIndex, 32'(StoreSlot));
+      for (int w = 0; w < 7; w++) write_register(AddressOdometryData + 16'(w), value[32 * w +: 32]);
+      fork
+        core_reset_for(16.0 + 2.0 * real'(late));
+        begin
+          if (late == 0) #4.0;
+          else #30.0;
+          u_csr.access(1'b1, AddressOdometryData + 16'd7, value[255:224], data, completed);
+        end
+      join
+      wait_core_ready();
+      when = late == 0 ? "with a core reset between ODO_DATA6 and ODO_DATA7, ODO_DATA7 arriving in the reset" :
+                         "with a core reset between ODO_DATA6 and ODO_DATA7, ODO_DATA7 after the reset";
+      check_store(value, 1'b1, when);
+    end
+    for (int s = StoreSlot - 1; s <= StoreSlot + 2; s++) begin
+      if (s != StoreSlot) expect_entry(s, "after the core resets");
+    end
+
+    // register write
+    landed = 0;
+    for (int delay = 0; delay <= span; delay++) begin
+      offset = 0.1 + real'(delay);
+      old_value = random_word() | 32'h1;
+      new_value = ~old_value;
+      write_register(ClearedRegister, old_value);
+      acknowledged = 1'b0;
+      fork
+        u_csr.access(1'b1, ClearedRegister, new_value, data, completed);
+        begin
+          wait (csr_req);
+          #(offset);
+          acknowledged = u_csr.ack_seen;
+          core_reset_for(16.0 + real'(delay % 5));
+        end
+      join
+      if (!completed) fail($sformatf("write cut short by core_rst_n %0.1f ns after csr_req", offset));
+      wait_core_ready();
+      u_csr.read(ClearedRegister, data);
+      if (data != 32'h0 && data != new_value)
+        fail($sformatf("register 0x%04h reads 0x%08h after core_rst_n %0.1f ns into a write of 0x%08h over 0x%08h",
+                       ClearedRegister, data, offset, new_value, old_value));
+      if (acknowledged && data != 32'h0)
+        fail($sformatf("register 0x%04h reads 0x%08h after a core reset, written and acknowledged before core_rst_n asserted %0.1f ns after its csr_req; expected the reset value 0",
+                       ClearedRegister, data, offset));
+      if (data == new_value) landed++;
+    end
+    $display("core reset 0.1 to %0.1f ns into a register write: %0d of %0d writes kept", real'(span) + 0.1, landed, span + 1);
+  endtask
+
+  // core_rst_n asserts between two edges while a beat waits on radar_ and on
+  // every feat port with ready high, 137 ps after the edge and then every
+  // 50 ps across the period. Ready is judged just before the next edge and at
+  // it, so a ready that falls with the reset counts as low.
+  localparam int HandshakeTrials = 20;
+
+  task automatic take_waiting_beat(input int camera);
+    if (camera < 0) begin
+      do @(posedge core_clk); while (!radar_tready);
+      @(negedge core_clk);
+      radar_tvalid = 1'b0;
+    end else begin
+      do @(posedge core_clk); while (!feat_ready[camera]);
+      @(negedge core_clk);
+      feat_valid[camera] = 1'b0;
+    end
+  endtask
+
+  task automatic run_reset_handshake();
+    logic [4:0] ready_before;
+    logic [4:0] ready_at;
+    bit all_ready;
+    string ports;
+    real offset;
+    for (int trial = 0; trial < HandshakeTrials; trial++) begin
+      offset = trial == 0 ? 0.137 : 0.03 + 0.05 * real'(trial - 1);
+      do begin
+        @(negedge core_clk);
+        all_ready = radar_tready;
+        for (int k = 0; k < 4; k++) all_ready &= feat_ready[k];
+      end while (!all_ready);
+      @(posedge core_clk);
+      #0.01;
+      radar_tvalid = 1'b1;
+      radar_tdata = 128'h1 << 120;
+      radar_tlast = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        feat_valid[k] = 1'b1;
+        feat_data[k] = {random_word(), random_word()};
+        feat_last[k] = 1'b0;
+      end
+      #(offset - 0.01);
+      set_core_reset(1'b0);
+      model_core_reset();
+
+      // next edge
+      #(core_period_ns - offset - 0.005);
+      ready_before = {feat_ready[3], feat_ready[2], feat_ready[1], feat_ready[0], radar_tready};
+      @(posedge core_clk);
+      ready_at = {feat_ready[3], feat_ready[2], feat_ready[1], feat_ready[0], radar_tready};
+      if ((ready_before | ready_at) != 5'b0) begin
+        ports = "";
+        for (int p = 0; p < 5; p++) begin
+          if (ready_before[p] || ready_at[p]) ports = {ports, ports == "" ? "" : ", ", p == 0 ? "radar_tready" : $sformatf("feat%0d_ready", p - 1)};
+        end
+        fail($sformatf("%s high at the first core_clk edge after core_rst_n asserted %0.3f ns after the last one, with valid high, so a beat is taken in reset",
+                       ports, offset));
+      end
+
+      // The sources are not reset, so the waiting beats go once the ports
+      // are out of reset.
+      #(CoreResetCycles * core_period_ns);
+      set_core_reset(1'b1);
+      fork
+        take_waiting_beat(-1);
+        take_waiting_beat(0);
+        take_waiting_beat(1);
+        take_waiting_beat(2);
+        take_waiting_beat(3);
+      join
+    end
+    $display("core reset with beats waiting: no handshake at the first edge in %0d trials", HandshakeTrials);
+  endtask
+
+  // State of a fresh run, for the second and later tests of a list
+  task automatic clear_bench();
+    radar_tvalid = 1'b0;
+    radar_tlast = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      feat_valid[k] = 1'b0;
+      feat_last[k] = 1'b0;
+      last_map_cycle[k] = -10;
+    end
+    random_timing = 1'b0;
+    sparse_radar = 1'b0;
+    random_ready = 1'b0;
+    late_map = 1'b0;
+    unmarked_maps = '0;
+    lead_frame = 1'b0;
+    traffic_abort = 1'b0;
+    u_paint.clear();
+    model_core_reset();
     for (int s = 0; s < 64; s++) begin
       odometry_entry[s] = '0;
       odometry_known[s] = 1'b0;
     end
-    case (test_name)
-      "resets": case_name = "passes";
-      "tap": case_name = "edges";
-      "sparse": case_name = "odometry";
-      default: case_name = test_name;
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    $display("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period_ns);
-    load_case();
+  endtask
 
-    // Power-on reset at the minimum lengths. The resets start high so that
-    // flops with an asynchronous reset see a falling edge.
+  // Power-on reset at the minimum lengths. The resets start high so that
+  // flops with an asynchronous reset see a falling edge.
+  task automatic power_on_reset();
     #0.1;
     set_core_reset(1'b0);
     reg_rst_n = 1'b0;
@@ -1459,6 +1773,23 @@ module hermit_ppu_tb;
       #(TapResetNs) trst_n = 1'b1;
     join
     wait_core_ready();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "resets": case_name = "passes";
+      "tap": case_name = "edges";
+      "sparse": case_name = "odometry";
+      "late_maps": case_name = "passes";
+      "access_reset", "reset_handshake": case_name = "";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name == "" ? "none" : case_name,
+             seed, core_period_ns);
+    if (case_name != "") load_case();
+
+    power_on_reset();
     if (test_name != "resets") check_reset_values(1'b0);
 
     case (test_name)
@@ -1504,8 +1835,41 @@ module hermit_ppu_tb;
         random_ready = 1'b1;
         run_tap();
       end
+      "late_maps": run_late_maps();
+      "access_reset": run_access_reset();
+      "reset_handshake": run_reset_handshake();
       default: fail("unknown test");
     endcase
+  endtask
+
+  // Main sequence. +test takes one test or a comma-separated list, each
+  // started from a power-on reset.
+  initial begin
+    string tests;
+    int first;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.0;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("late_camera=%d", late_camera));
+    void'($value$plusargs("late_cycles=%d", late_cycles));
+    void'($value$plusargs("time_limit_ns=%f", time_limit_ns));
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    for (int s = 0; s < 64; s++) begin
+      odometry_entry[s] = '0;
+      odometry_known[s] = 1'b0;
+    end
+
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        if (first > 0) clear_bench();
+        test_name = tests.substr(first, i - 1);
+        run_test();
+        first = i + 1;
+      end
+    end
 
     $display("register accesses %0d, longest %0d reg_clk cycles to csr_ack", u_csr.accesses, u_csr.longest_access);
     $display("FIGURE cycles %0d", cycle);
