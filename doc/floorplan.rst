@@ -32,7 +32,7 @@ The grid has M1 rails, M2 followpins, M5 straps (0.12 um every 5.4 um) and M6 st
 Top
 ---
 
-At RTL freeze (the RTL of 42267ef, whose clock controller resets its scan enable asynchronously) the top's own instances take 18,282 um2, so the spine is 85.10 um wide and the die 342.36 x 390.69 um: two partitions and the spine wide, and two partitions high with the north pair starting at 198.72 um. This is the top's outline at RTL freeze. The routed top of ``top_route_2`` was built from the netlist of 6db36e1, whose spine was 85.32 um wide. The plan's 56 um spine assumed a top of about 15,000 cells.
+With the RTL of 5354bee the top's own instances take 18,290 um2, so the spine is 85.32 um wide and the die 342.58 x 390.69 um: two partitions and the spine wide, and two partitions high with the north pair starting at 198.72 um. The plan's 56 um spine assumed a top of about 15,000 cells.
 
 The top places ``u_camera0`` north-west in R0 and ``u_camera2`` south-west in MX, ``u_camera1`` north-east in MY and ``u_camera3`` south-east in R180. Every partition's port edge then faces the spine, and every ``point_`` and ``ret_`` end faces the spine's centre, where the dispatcher and packer meet all four. The stacked partitions are 6.98 um apart, because place_macro moves a block by up to 0.144 um to align its pins with the tracks, so the north partitions start on a 2.16 um grid where rows and tracks agree. The gap has rows over the spine only, so it stays free of cells. The rows on the die's north and south edges are removed, because the die edge would cut their outer rail in half and leave it with no via to the straps. The spine is as wide as the top's own instances need at 55% utilization over the die height, and at least 56 um.
 
