@@ -1,0 +1,142 @@
+hermit_ppu, seventh layout: the repaired RTL, scan and constraints, rebuilt by make
+===================================================================================
+
+The build folder was lost again, so ``make`` rebuilt both levels from the committed files, with the
+Makefile's thread counts (4, and 8 for routing). The top's RTL carries the repairs of 5354bee (the
+feature skid's reopening, the register port and odometry registers across a core reset, and the
+ready outputs at a core reset's assertion), its scan the exclusion list and the scan_en timing of
+497dce2, and its ECO rounds the chain-end step's slew bound of a31ebae. The partition's RTL and
+layout scripts did not change.
+
+Partition
+---------
+
+Synthesis to the three timing views took 56 minutes (18:23 to 19:19). The partition's netlist is
+the same as before (37,105 cells). A later ``make final-top`` found ``flow/scan_replace.tcl`` newer
+than the partition's floorplan, because 497dce2 changed that script, and began to rebuild the
+partition from the floorplan. The change counts asynchronously reset flops and names nothing that
+the partition's empty exclusion pattern or its flop swap read, so the partition's databases could
+not change: the rebuild was stopped in its detailed route, and the routed databases and views of
+the first build were kept, their dates set after their inputs'. A second make, started by mistake
+beside the first, ran the partition's placement, clock tree and global route at the same time for
+a few minutes; each stage of the kept chain had read its input before the second make wrote the
+same file again, and the second make was stopped before its detailed route wrote anything.
+
+The partition's whole sign-off run on this layout, ``signoff run signoff/camera_partition.toml
+--out build/signoff/camera_partition -j 4``, ran with the bench as it stood at 19:57, before the
+new tests were committed::
+
+    SIGNOFF PASS camera_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... synth_cells=37105 ... cell_area_um2=6054 wire_length_um=2.5466e+05 power_mw=47.043
+    period_ns=1 setup_slack_ns=0.005723 hold_slack_ns=0.006403 timed_endpoints=54047 exceptions=10
+
+These are ``partition_rebuild_1``'s figures to the last digit.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - result (sixth layout in parentheses)
+   * - synthesis
+     - 18:44
+     - 25 asynchronously reset flops (16); the repairs make 9 registers asynchronously reset
+   * - floorplan and placement
+     - 20:08
+     - spine 85.32 um wide, die 342.58 x 390.69 um (85.10, 342.36); ``scan_replace``: 16,609 flops
+       swapped, 21 kept plain by name, 25 asynchronously reset; 176 chains of 94 and 95 top flops;
+       117,651 um2 of design area, 88% of the core with the partitions and memories (117,631)
+   * - clock trees, balance, repair
+     - 20:31
+     - partition insertion delay 192.8 ps from the views, spine mean arrival 509.1 ps, partition
+       clock pins at 316.1 to 327.4 ps against 316.3 ps; hold repair found 2,382 endpoints and
+       inserted 4,990 buffers, then 159 and 346 (2,017, 3,857, 204); setup WNS 0, hold +15.0 ps
+       (+14.7)
+   * - global route
+     - 20:40
+     - no overflow (M3 54.00%, M7 32.59% used); before repair setup WNS 0 and hold -4.5 ps; 54 slew
+       violations, 157 and 37 hold buffers; hold +6.5 ps (+11.8)
+   * - detailed route
+     - 22:08
+     - 0 violations after 9 iterations, 82 minutes, peak 27.2 GB; 928,271 um of wire, 1,089,800
+       vias (9 iterations, 139 minutes, 952,192 um, 1,103,903 vias)
+
+The router's violations by iteration::
+
+    27581 3814 2911 353 108 34 21 21 0
+
+Its first two iterations took 24 and 26 minutes.
+
+On the placed top, the project's physical check passes 8 of 8 (``make check-physical-top
+TOP_DB=build/hermit_ppu/3_place.odb``)::
+
+    plain flops: 46 plain registers: 25 asynchronously reset, 8 clock controller, 7 partition reset pipes, 6 synchronizer first stages, 0 others
+    scan chains: 176 chains, 176 run from scan_in through their partition and a top segment to scan_out, 0 of 16609 top scan flops on none
+    chain balance: chains of 235 to 237 flops (141 to 142 in the partitions, 94 to 95 at the top), 0.85% apart, at most 5.00%
+
+Before the repairs the exclusion list kept 221 registers plain by name, among them the TAP's 192
+data and 4 instruction shift registers.
+
+Bench, mutants and CI
+---------------------
+
+The three new bench tests, each run alone on 7edad69 (before the repairs) and on the repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - on 7edad69
+     - on the repaired RTL
+   * - ``late_maps``
+     - ``BENCH FAIL late_maps: feat3_ready still low 200 cycles after empty frame 1 closed on
+       paint_ (its map started 3 cycles after camera 0's), so the next map is never taken``
+     - pass
+   * - ``access_reset``
+     - ``BENCH FAIL access_reset: odometry entry 0 changed after core_rst_n 0.1 ns into the
+       ODO_DATA7 write``
+     - pass: 55 of 59 stores done, 8 of 59 register writes kept
+   * - ``reset_handshake``
+     - ``BENCH FAIL reset_handshake: radar_tready, feat0_ready, feat1_ready, feat2_ready,
+       feat3_ready high at the first core_clk edge after core_rst_n asserted 0.137 ns after the
+       last one, with valid high, so a beat is taken in reset``
+     - pass
+
+The register half of ``access_reset`` passes on 7edad69, because the replay there repeats only an
+access that has not been acknowledged, which leaves a plain register as written. It was seen to fail
+on a scratch copy of the RTL whose ``EXPOSURE_OFFSET`` register had lost its reset. A first form of
+the register port repair, which put the core side in done at every core reset, failed the existing
+``resets`` test: a request that arrives just after the reset asserts was answered with stale data
+instead of being held to the reset's end, so the core side now ends only an access that it has
+taken.
+
+CI in a fresh clone of 0acf7fb (``THREADS=4 SIGNOFF_JOBS=4 bash .ci/run``, beside the top's
+detailed route) passed all 12 steps in 2,843 s of steps. Its top mutants step::
+
+    PASS  mutants      2 of 2 items passed, 1051 s
+    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    survivor 24 (all): rtl/top/feature_skid.sv:114: 'send && head_last' inverted in 'last_sent <= 1'b1;'
+
+Survivor 24 is new. It sets the skid's ``last_sent`` flag in every cycle except the one that should
+set it, so lows of the partition's ready seen before the map's last beat was sent count towards
+reopening the pin as well. The partition's feature intake lowers its ready in the cycle after it
+writes a map's last beat and holds it low while a map is complete, so a low always follows the last
+beat's send before the closing wait of 6 cycles ends, and at that cycle both forms reopen. We found
+no input at the block's ports that tells them apart; this rests on reading the partition's RTL and
+is not proved. The other three survivors are those of the earlier runs (runs/top_signoff_6.rst).
+
+ECO round 1
+-----------
+
+On the flow's extraction of the routed top, setup WNS read -14.1 ps (``u_intake.head_data[26]``/D)
+and hold -4.0 ps (``u_packer.paired_beat[150]``), and the new removal checks of the asynchronously
+reset port registers +7.6 ps at FF (``eco/before.rpt``). 12 clock leaves were split by sink
+distance, ``repair_design`` found 174 slew violations (90 buffers, 35 resized cells), hold repair
+found 300 endpoints and inserted 467 buffers, the setup pass resized 2 cells to WNS +6.2 ps, and
+the test-clock pass added 5 buffers. 975 nets changed, and the wires of 20,122 more nets within
+2 um were cleared (sixth layout: 14 leaves, 203 slew violations, 324 hold endpoints and 621
+buffers, 1,193 nets).

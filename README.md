@@ -2,19 +2,28 @@
 
 Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes radar points on an AXI4-Stream port, moves each point into the vehicle frame at frame start, projects it into every camera that sees it with the pose of the exposure group it lands in, and returns the bilinear blend of eight INT8 feature channels around the landing point. It is built on ASAP7 for 1,000 MHz at SS (0.63 V, 100 C) as four identical hardened camera partitions (`camera_partition`) around a shared top (`hermit_ppu`), with 47 SRAMs.
 
-![Routed top of the sixth layout, built by make from ec27bb2 and drawn by flow/picture.tcl (top_signoff_8): four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_final.png)
+![Top of the seventh layout after its detailed route and before its ECO rounds (build/hermit_ppu/5_route.odb, built by make from the layout files of a31ebae), drawn by `LEVEL=hermit_ppu DATABASE=5_route.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run, on a layout rebuilt from the committed files, ends in SIGNOFF PASS with the same figures as `partition_rebuild_1`. The top's last whole sign-off run is `top_signoff_8` (runs/top_signoff_8.rst), on the sixth layout, which `make` built from ec27bb2 after the build folder was lost (runs/top_route_7.rst): SIGNOFF FAIL with 27 checks passed, size open by its pending row (88,029 cells against 45,000, a limit that misstates what the required function needs), and clocks failed on one register. The core clock's port skew at SS in func and mbist is 54.8 ps against 50 ps, at `geometry[509]`, the last register of chain 103, whose leaf is among the latest of the tree. Crossings now pass 23 of 23 in a whole run, slack passes in every mode and corner (setup +15.9 ps at SS, hold +5.6 ps at FF), and so do electrical (worst slew 0.3136 ns against 0.32 ns), clock slew (51.2 ps at TT), DRC, LVS, equivalence and IR drop (1.4719% and 1.5331%). The project's flat timing check now passes in all four modes at SS and FF on this layout (hold +4.8 ps at FF), and the scan input check passes. The clocks miss stands in `signoff/pending`. A new ECO step (`flow/port_skew.tcl`, rounds 2 and 3) moves a chain end more than 40 ps from its clock's mean to a nearer leaf; its third ECO round on the routed sixth layout routed to 0 violations, but the two leaves that took moved chain ends then read 65.7 and 65.5 ps of clock slew at TT against 60 ps, so the step needs a slew guard before it runs again, and round 3 has no GDS or sign-off run (runs/top_route_7.rst).
+**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), so the top needs a new layout and a new sign-off run. The seventh layout, which `make` is building from those files, had not reached its GDS when these figures were written: its top had routed to 0 violations in its detailed route and was in ECO round 1 (runs/top_route_8.rst). The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst). The top's last whole sign-off run, `top_signoff_8`, is of the sixth layout, built from the RTL of 61fde85 without the repairs: SIGNOFF FAIL on the core clock's port skew (54.8 ps at SS against 50 ps, at `geometry[509]`, the end of chain 103), with 27 checks passed and size open by its pending row (runs/top_signoff_8.rst). Its top figures in the table below describe that layout, not the present RTL.
 
-The sixth layout is the first built by `make` with every level from an empty build folder: the RTL of 61fde85, the constraints of 192cea1 (the scan inputs' setup false path in func and mbist, whose premise `make check-scan-inputs` checks) and the layout scripts and sign-off configuration of ec27bb2 (runs/top_route_7.rst). Its top routed to 0 violations in the detailed route and in both ECO rounds; round 2's router stopped once with DRT-1231 on a cell that the round had not touched and routed clean in its second attempt. The fifth layout and its runs are recorded in runs/top_route_6.rst, runs/top_signoff_6.rst and runs/top_signoff_7.rst.
+The repairs, each with a bench test that fails on the earlier RTL:
 
-In test mode both reset synchronizers are bypassed, so the tester now holds `core_rst_n` and `reg_rst_n` high while `test_mode` is 1 and resets the block in the functional mode first (interface document, section Scan), as the scan simulations already did. Shift and capture hold both by case analysis (d8b14d3). Before that, the project's flat timing check found 9 reset registers' D pins unconstrained in those modes.
+- A feature map that completed after its frame's pose tables could leave `featk_ready` low for good, because the feature skid reopened only if the partition's ready was still low when its closing wait ended. It now remembers a low seen after the map's last beat was sent (test `late_maps`).
+- A core reset during a register access made the core side execute the access again after the reset, and cleared `ODO_INDEX` and the odometry holding register, so a later `ODO_DATA7` write stored into entry 0. The core side now ends a taken access as done and never takes it again, and the core reset keeps `ODO_INDEX` and the holding register with the history (test `access_reset`).
+- `radar_tready` and the `featk_ready` took a beat at the first edge after `core_rst_n` asserted. Their registers now take the synchronized core reset asynchronously (test `reset_handshake`).
+- The TAP's shift registers and the synchronizers' second stages were off the scan chains, and `scan_en` was timed in no mode. Both are on chains now, and shift and capture time `scan_en` as an input. The top's physical check fails on a plain register outside the floorplan document's list (section Clocks and modes).
 
-RTL is frozen as of 61fde85. The last RTL change resets the clock controller's scan enable register asynchronously, because the top's reset simulation and the sign-off bench on the final netlist saw handshake outputs high or unknown during a reset. From here on an RTL change needs a reason from a report, a review or a failing test. The outlines at freeze are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.36 x 390.69 um.
+The sign-off bench runs at most 12 runs, so each new test runs after a related one in the same run (`+test=frames,late_maps`, `odometry,access_reset` and `resets,reset_handshake`), each from its own power-on reset. The chain-end step of the top's ECO rounds (`flow/port_skew.tcl`) now moves a register only to a leaf within 30 um whose worst sink slew at TT is at most 45 ps, because on the sixth layout's third round it left two leaves at 65.7 and 65.5 ps against 60 ps (runs/top_route_7.rst).
+
+The sixth layout, built by `make` from ec27bb2 (RTL of 61fde85, constraints of 192cea1), and its runs are recorded in runs/top_route_7.rst and runs/top_signoff_8.rst, the fifth in runs/top_route_6.rst, runs/top_signoff_6.rst and runs/top_signoff_7.rst.
+
+In test mode both reset synchronizers are bypassed, so the tester holds `core_rst_n` and `reg_rst_n` high while `test_mode` is 1 and resets the block in the functional mode first (interface document, section Scan). Shift and capture hold both by case analysis.
+
+RTL changes need a reason from a report, a review or a failing test. The last change is 5354bee, for the faults above. The outlines are in the floorplan document: partition core 125.93 x 189.00 um at 51.9% (die 128.63 x 191.70 um), top die 342.58 x 390.69 um.
 
 ## Targets and results
 
-Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda), whose figures the sixth layout's partition repeated exactly (runs/top_route_7.rst). Top layout figures come from the sixth layout and its sign-off run `top_signoff_8` (built by `make` from ec27bb2: RTL of 61fde85, constraints of 192cea1, layout scripts, bench and sign-off configuration of ec27bb2; runs/top_route_7.rst and runs/top_signoff_8.rst), and the project's own checks on it ran with the scripts of ec27bb2, which the later commits leave unchanged. Bench figures come from `top_signoff_8`. Earlier layouts and their figures are in runs/table.rst.
+Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda), whose figures the seventh layout's partition repeated exactly (runs/top_route_8.rst). Top layout figures come from the sixth layout and its sign-off run `top_signoff_8` (built by `make` from ec27bb2: RTL of 61fde85 without the repairs of 5354bee, constraints of 192cea1; runs/top_route_7.rst and runs/top_signoff_8.rst), and the project's own checks on it ran with the scripts of ec27bb2. Where a row gives a figure of the seventh layout, it says so. Bench figures come from `top_signoff_8`; the bench on the repaired RTL gives the same five figures (CI on 0acf7fb). Earlier layouts and their figures are in runs/table.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +36,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | partition cells | 48,000 planned (24,000 estimated) | 37,105 synthesized | `partition_rebuild_1`, `runs/synth_memories.rst` |
 | top cells | 30,000 planned, 45,000 allowed (15,000 estimated) | **88,031** (miss) | `top_signoff_8` |
 | partition utilization at floorplan, aspect | 52%, about 1.5:1 | 51.9%, core 125.93 x 189.00 um (1.501) | floorplan log, `make check-physical-partition` |
-| scan chains | at most 250 flops, within 5% | 176 chains of 234 to 236 flops (0.85%) | `make check-physical-top` on `top_signoff_8`'s layout |
+| scan chains | at most 250 flops, within 5% | 176 chains of 235 to 237 flops (0.85%); 46 plain registers, each in a group of the floorplan document's list (25 asynchronously reset, 8 clock controller, 7 partition reset pipes, 6 synchronizer first stages) | `make check-physical-top` on the seventh layout's placement |
 | SLVT share | at most 25% | partition 0.11%; top 0.04% (41 of 101,264 cells) | same |
 | hold-buffer share of cell area | partition 8%, top 10% | partition 0.94%; top 2.48% (5,158 cells, 376.0 of 15,166.8 um2) | same |
 | channels, M7 reservation | channels at most 12 um; a third of M7 free | widest channel 6.984 um; 33.65% of the M7 tracks free | same |
@@ -37,7 +46,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the painting workload, the worse one, on the fifth layout: partition 0.652% and 0.566% (limit 1.00%), top 0.955% and 1.029% (limit 2.00%), rail totals 1.607% and 1.594% against 3% (passes); not run on the sixth | `top_signoff_8`; script: runs/top_signoff_7.rst (fifth layout, scripts of 94a5145) |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck ran on 280 of 1,400 windows, as the tool does at this size) | `partition_rebuild_1`, `top_signoff_8` |
 | clock-domain crossings | every crossing listed with its scheme | partition passes; top 23 of 23 | `partition_rebuild_1`, `top_signoff_8` |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top 28 of 30 and 19 of 20 in control (3 survivors, reasons in runs/top_signoff_6.rst, proofs for two in `make formal`) | `partition_rebuild_1`, `top_signoff_8` |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top on the repaired RTL 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for two in `make formal`) | `partition_rebuild_1`; top: CI on 0acf7fb |
 | coverage | 90% of lines and branches | passes at both levels (top 99.24% of lines, 98.38% of branches) | same |
 | scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on `top_signoff_8`'s netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on `top_signoff_8`'s layout |
 | flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references and the constraints of 192cea1: passes in all four modes at SS and FF (setup +15.9 ps at SS in func and mbist, +127.4 ps in shift, +127.7 ps in capture; hold +4.8 ps at FF, +30.5 ps at SS), no unconstrained endpoint | `make check-flat-timing` on `top_signoff_8`'s layout |
@@ -84,13 +93,16 @@ CI in a fresh clone of ec27bb2 passed all 12 steps in about 47 minutes (2,818 s 
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_8.rst, runs/top_route_7.rst and the earlier records give the causes. In short:
+Every miss stands in `signoff/pending` with its figure, and runs/top_route_8.rst, runs/top_signoff_8.rst, runs/top_route_7.rst and the earlier records give the causes. In short:
 
+- The seventh layout, with the repairs, has no GDS yet, so the top has no sign-off run, flat timing, shift-clock check, netlist simulations, scan input check, activity or IR script on the present RTL. Its figures so far are in runs/top_route_8.rst. The `make` run that builds it continues from its saved stage databases.
+- A fourth top mutant survives on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. The flag only limits which lows of the partition's ready count towards reopening the feature pin, and the partition's feature intake lowers its ready in the cycle after it writes a map's last beat, or holds it low while a map is complete, so a low always follows the last beat's send before the skid's closing wait of 6 cycles ends (rtl/partition/feature_intake.sv). With that partition the mutant reopens the pin in the same cycle as the design, and no test at the block's ports can tell the two apart. This is argued from the RTL, not proved.
+- `flow/cts.tcl`, the partition's clock tree stage, still says in a comment that the top gives the scan enable eight core cycles (it is four). Editing it makes `make` rebuild the partition from its clock tree, so it waits for the next change that rebuilds the partition.
 - Port skew on the core clock fails at SS in func and mbist: 54.8 ps against 50 ps at `geometry[509]`, the last register of chain 103, on one of the latest leaves of the tree (`top_signoff_8`). At TT and FF the worst port register is `point_data[4]`, also a chain end (45.3 and 42.4 ps). `flow/port_skew.tcl` now moves chain ends more than 40 ps from the mean to a nearer leaf in ECO rounds 2 and 3; ECO round 3 on the routed sixth layout, which runs it, moved 18 chain ends, `geometry[509]` and `point_data[4]` among them, and routed to 0 violations; its own report then read two of the receiving leaves at 65.7 and 65.5 ps of clock slew at TT (limit 60 ps). The step needs a guard on the receiving leaf's slew, or a shorter reach, and no sign-off run has read its effect.
 - Flat timing passes on the sixth layout with hold at +4.8 ps at FF, against +5.6 ps in sign-off's view-based timing; the sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so this margin is thin.
-- The activity builds and the IR script have not run on the sixth layout; their figures are the fifth layout's. Sign-off's own IR check on the sixth layout passes.
+- The activity builds and the IR script have not run on the sixth or the seventh layout; their figures are the fifth layout's, with the earlier 25 um bump pads and the array of one more column and row than sign-off's. Sign-off's own IR check on the sixth layout passes.
 - The top's router needs up to 33 GB at 8 threads. On this machine the sixth layout's detailed route took 139 minutes, ECO round 1 routed in 115, and round 2 took 3 hours from its start to the database (its first attempt stopped with DRT-1231 in its third iteration, and its second routed in 75 minutes); the fifth layout's took 84, 62 and 43 minutes on an earlier machine. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
-- Three top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop, that the second changes its result fields only while `result_valid` is low, and that the bilinear gather lets those fields reach no output or state while `result_valid` is low (runs/top_signoff_7.rst). That the two proofs chain to the partition's ports is argued in tests/formal/README.rst, not proved as one miter. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
+- Three more top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop, that the second changes its result fields only while `result_valid` is low, and that the bilinear gather lets those fields reach no output or state while `result_valid` is low (runs/top_signoff_7.rst). That the two proofs chain to the partition's ports is argued in tests/formal/README.rst, not proved as one miter. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
 - Verilator counts one toggle at the window's start for every net that is high then.
 - The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed in runs/partition_rebuild_1.rst. `make formal` now proves for two of them that the projection loop's and the bilinear gather's outputs stay equal where they are used: the `ring_frame` mutant under the condition that a point taken while the loop is busy carries the frame of the one before it, and the `finish_fields[22]` mutant for every valid record (runs/top_route_7.rst). The steps from there to the partition's ports rest on reading the point queue, the intake and the return queue. The third needs 262,144 records from one camera, which no bench run reaches.
