@@ -22,13 +22,18 @@ beside the first, ran the partition's placement, clock tree and global route at 
 a few minutes; each stage of the kept chain had read its input before the second make wrote the
 same file again, and the second make was stopped before its detailed route wrote anything.
 
-The partition's whole sign-off run on this layout, ``signoff run signoff/camera_partition.toml
---out build/signoff/camera_partition -j 4``, ran with the bench as it stood at 19:57, before the
-new tests were committed::
+The partition's whole sign-off run on this layout, with the bench of 9c17012, ``signoff run
+signoff/camera_partition.toml --out build/signoff/camera_partition --record -j 4`` on 0acf7fb (21:42
+to 22:26, beside the top's detailed route)::
 
-    SIGNOFF PASS camera_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS camera_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     figures: ... synth_cells=37105 ... cell_area_um2=6054 wire_length_um=2.5466e+05 power_mw=47.043
     period_ns=1 setup_slack_ns=0.005723 hold_slack_ns=0.006403 timed_endpoints=54047 exceptions=10
+
+An earlier run (19:57 to 20:45) had read the bench while its new tests were being written, and
+ended the same way. The sign-off figures file (runs/signoff.csv) did not change. The partition's own
+checks on this layout pass: ``make check-physical-partition`` 4 of 4, and the scan shift, netlist
+reset and RTL reset simulations (``make scan-sim reset-sim reset-sim-rtl LEVEL=camera_partition``).
 
 These are ``partition_rebuild_1``'s figures to the last digit.
 
@@ -125,9 +130,19 @@ Survivor 24 is new. It sets the skid's ``last_sent`` flag in every cycle except 
 set it, so lows of the partition's ready seen before the map's last beat was sent count towards
 reopening the pin as well. The partition's feature intake lowers its ready in the cycle after it
 writes a map's last beat and holds it low while a map is complete, so a low always follows the last
-beat's send before the closing wait of 6 cycles ends, and at that cycle both forms reopen. We found
-no input at the block's ports that tells them apart; this rests on reading the partition's RTL and
-is not proved. The other three survivors are those of the earlier runs (runs/top_signoff_6.rst).
+beat's send before the closing wait of 6 cycles ends, and at that cycle both forms reopen.
+``make formal`` now proves this: the skid and its mutant, each with its own copy of the registered
+path to a feature intake, give equal handshake and intake outputs in every cycle after a first
+reset, by k-induction of depth 2 with invariants (tests/formal/README.rst)::
+
+    skid_miter_proof         PASS         3.3 s  ok
+    skid_miter_broken        FAIL         7.1 s  ok (handshake_equal)
+    14 of 14 tasks as expected
+
+The failing task compares the design with the reopen condition before the repair and finds the
+trace of the fault: a one-beat map whose release raises the partition's ready again at once, so
+the old skid waits for a second low that never comes.
+The other three survivors are those of the earlier runs (runs/top_signoff_6.rst).
 
 ECO round 1
 -----------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Formal proofs for the projection loop and the bilinear gather, each with a task that must fail on a wrong input."""
+"""Formal proofs for the projection loop, the bilinear gather and the feature skid, each with a task that must fail on a wrong input."""
 
 import argparse
 import os
@@ -12,10 +12,15 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 RTL = HERE.parent.parent / "rtl" / "partition"
+TOP = HERE.parent.parent / "rtl" / "top"
 
 LOOP = "projection_loop.sv"
 RECIPROCAL = "projection_reciprocal.sv"
 GATHER = "bilinear_gather.sv"
+SKID = "feature_skid.sv"
+
+# Files read from the top, every other one from the partition
+FOLDERS = {SKID: TOP}
 
 # finish_fields[22] read inverted. Yosys builds the register as a $dff whose Q
 # also feeds its own hold multiplexer, so the inversion at Q reaches the hold
@@ -59,6 +64,13 @@ MUTATIONS = {
         (GATHER, "      finish_fields <= '0;\n", "      finish_stored <= '0;\n"),
         (GATHER, "        finish_fields <= lane_fields;\n", "        finish_stored <= lane_fields;\n"),
     ],
+    "last_sent_inverted": [
+        (SKID, "        if (send && head_last) begin\n          last_sent <= 1'b1;\n", "        if (!(send && head_last)) begin\n          last_sent <= 1'b1;\n"),
+    ],
+    # Reopen only on a low of ready_seen in the cycle that the wait ends
+    "low_seen_ignored": [
+        (SKID, "(settle == 3'd0) && (low_seen || !ready_seen);", "(settle == 3'd0) && !ready_seen;"),
+    ],
 }
 
 # Second copy of a miter, written whenever a mutation touches a file of its group
@@ -73,9 +85,12 @@ RENAMES = {
     GATHER: [
         ("module bilinear_gather #(", "module bilinear_gather_mutant #("),
     ],
+    SKID: [
+        ("module feature_skid (", "module feature_skid_mutant ("),
+    ],
 }
 
-RENAME_GROUPS = [{LOOP, RECIPROCAL}, {GATHER}]
+RENAME_GROUPS = [{LOOP, RECIPROCAL}, {GATHER}, {SKID}]
 
 # Tasks as (sby file, task, expected status, assertions that may fail)
 TASKS = [
@@ -91,6 +106,8 @@ TASKS = [
     ("ring_frame_miter.sby", "broken", "FAIL", ("result_equal",)),
     ("finish_miter.sby", "proof", "PASS", ()),
     ("finish_miter.sby", "broken", "FAIL", ("record_equal",)),
+    ("skid_miter.sby", "proof", "PASS", ()),
+    ("skid_miter.sby", "broken", "FAIL", ("handshake_equal",)),
 ]
 
 
@@ -109,7 +126,7 @@ def make_copies(copies):
         for group in RENAME_GROUPS:
             if files & group:
                 files |= group
-        sources = {file: (RTL / file).read_text() for file in sorted(files)}
+        sources = {file: (FOLDERS.get(file, RTL) / file).read_text() for file in sorted(files)}
         for file, old, new in mutations:
             sources[file] = replace_once(sources[file], old, new, f"{name}/{file}")
 

@@ -46,7 +46,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the painting workload, the worse one, on the fifth layout: partition 0.652% and 0.566% (limit 1.00%), top 0.955% and 1.029% (limit 2.00%), rail totals 1.607% and 1.594% against 3% (passes); not run on the sixth | `top_signoff_8`; script: runs/top_signoff_7.rst (fifth layout, scripts of 94a5145) |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck ran on 280 of 1,400 windows, as the tool does at this size) | `partition_rebuild_1`, `top_signoff_8` |
 | clock-domain crossings | every crossing listed with its scheme | partition passes; top 23 of 23 | `partition_rebuild_1`, `top_signoff_8` |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top on the repaired RTL 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for two in `make formal`) | `partition_rebuild_1`; top: CI on 0acf7fb |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top on the repaired RTL 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for three in `make formal`) | `partition_rebuild_1`; top: CI on 0acf7fb |
 | coverage | 90% of lines and branches | passes at both levels (top 99.24% of lines, 98.38% of branches) | same |
 | scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on `top_signoff_8`'s netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on `top_signoff_8`'s layout |
 | flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references and the constraints of 192cea1: passes in all four modes at SS and FF (setup +15.9 ps at SS in func and mbist, +127.4 ps in shift, +127.7 ps in capture; hold +4.8 ps at FF, +30.5 ps at SS), no unconstrained endpoint | `make check-flat-timing` on `top_signoff_8`'s layout |
@@ -82,12 +82,12 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `openroad -exit -no_init -python flow/power_sources.py DATABASE signoff/hermit_ppu.toml` | rewrites the top's generated feed points (the bump array) in its sign-off configuration |
 | `make netlist-sim` | scan shift through every chain, shift, capture and shift from each counter phase, and the four-state reset simulation, on each level's final netlist |
 | `make check-physical` | the project's physical checks: chains across the levels, hold-buffer and SLVT shares, utilization and aspect, channels and the M7 reservation, shift-clock groups, IR drop at 1.25 times the workloads, flat timing, and the scan inputs' loads in the functional modes |
-| `make formal` | SymbiYosys proofs for four surviving mutants, in the projection loop and the bilinear gather, that their outputs stay equal where they are used, each with a task on a wrong input that must fail (tests/formal/README.rst) |
+| `make formal` | SymbiYosys proofs for five surviving mutants, in the projection loop, the bilinear gather and the feature skid, that their outputs stay equal where they are used, each with a task on a wrong input that must fail (tests/formal/README.rst) |
 | `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `flow/chain_ends.tcl` stops when a chain's last register is a synchroniser's and the register before it can't take its place (seen in a scratch session with `csr_ack` added to the registers it keeps off chain ends), and when a swap changes any load of the two registers' outputs other than scan inputs and scan ports (seen in a scratch session on the fourth layout's first-round database with the join point of 9f0ddf1 forced); no test in the repository repeats either, since both need a routed top.
 
-CI in a fresh clone of ec27bb2 passed all 12 steps in about 47 minutes (2,818 s of steps), run with `THREADS=4 SIGNOFF_JOBS=4` beside the partition's layout build. Later commits add `make formal`, which CI does not run, and change records and documents; CI was not run again on them. CI does not run the ECO stage or `flow/chain_ends.tcl`, and does not place the top or build the partition's clock tree, so 10 of the project's Python tests skip there, and say so.
+CI in a fresh clone of 0acf7fb passed all 12 steps in 2,843 s of steps, run with `THREADS=4 SIGNOFF_JOBS=4` beside the top's detailed route. Later commits change records, documents and the proofs of `make formal`, which CI does not run; CI was not run again on them. CI does not run the ECO stage or `flow/chain_ends.tcl`, and does not place the top or build the partition's clock tree, so 11 of the project's Python tests skip there, and say so.
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
@@ -96,7 +96,7 @@ CI in a fresh clone of ec27bb2 passed all 12 steps in about 47 minutes (2,818 s 
 Every miss stands in `signoff/pending` with its figure, and runs/top_route_8.rst, runs/top_signoff_8.rst, runs/top_route_7.rst and the earlier records give the causes. In short:
 
 - The seventh layout, with the repairs, has no GDS yet, so the top has no sign-off run, flat timing, shift-clock check, netlist simulations, scan input check, activity or IR script on the present RTL. Its figures so far are in runs/top_route_8.rst. The `make` run that builds it continues from its saved stage databases.
-- A fourth top mutant survives on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. The flag only limits which lows of the partition's ready count towards reopening the feature pin, and the partition's feature intake lowers its ready in the cycle after it writes a map's last beat, or holds it low while a map is complete, so a low always follows the last beat's send before the skid's closing wait of 6 cycles ends (rtl/partition/feature_intake.sv). With that partition the mutant reopens the pin in the same cycle as the design, and no test at the block's ports can tell the two apart. This is argued from the RTL, not proved.
+- A fourth top mutant survives the bench on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. `make formal` proves by k-induction that the skid and its mutant, each driving its own copy of the registered path to the partition's feature intake, give the same handshake and intake outputs in every cycle after a first reset of at least 3 cycles, for any pin traffic and any release timing (tests/formal/README.rst). The proof models one camera in the functional mode. That the intake's outputs are the only way to the partition's ports is argued there, not proved.
 - `flow/cts.tcl`, the partition's clock tree stage, still says in a comment that the top gives the scan enable eight core cycles (it is four). Editing it makes `make` rebuild the partition from its clock tree, so it waits for the next change that rebuilds the partition.
 - Port skew on the core clock fails at SS in func and mbist: 54.8 ps against 50 ps at `geometry[509]`, the last register of chain 103, on one of the latest leaves of the tree (`top_signoff_8`). At TT and FF the worst port register is `point_data[4]`, also a chain end (45.3 and 42.4 ps). `flow/port_skew.tcl` now moves chain ends more than 40 ps from the mean to a nearer leaf in ECO rounds 2 and 3; ECO round 3 on the routed sixth layout, which runs it, moved 18 chain ends, `geometry[509]` and `point_data[4]` among them, and routed to 0 violations; its own report then read two of the receiving leaves at 65.7 and 65.5 ps of clock slew at TT (limit 60 ps). The step needs a guard on the receiving leaf's slew, or a shorter reach, and no sign-off run has read its effect.
 - Flat timing passes on the sixth layout with hold at +4.8 ps at FF, against +5.6 ps in sign-off's view-based timing; the sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so this margin is thin.
