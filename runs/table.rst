@@ -290,3 +290,15 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers
      - 15,167
      - 101,264
+   * - top_route_8
+     - a31ebae
+     - hermit_ppu
+     - seventh layout, repaired RTL: detailed route and ECO round 1 by ``make`` (flow's extraction,
+       not sign-off's; round 2, GDS and sign-off not run)
+     - 0
+     - 0
+     - -6.0 (flow's extraction after round 1)
+     - 0
+     - 0 router markers
+     - not counted
+     - not counted

@@ -155,3 +155,20 @@ found 300 endpoints and inserted 467 buffers, the setup pass resized 2 cells to 
 the test-clock pass added 5 buffers. 975 nets changed, and the wires of 20,122 more nets within
 2 um were cleared (sixth layout: 14 leaves, 203 slew violations, 324 hold endpoints and 621
 buffers, 1,193 nets).
+
+The router did not stop (no DRT-1231)::
+
+    25455 1640 793 57 1 1 0
+
+It routed to 0 violations in about 67 minutes (peak 31.3 GB) and wrote ``5_eco.odb`` at 23:28. On
+the flow's extraction after the round (``eco/after.rpt``): setup WNS 0, hold -6.0 ps at
+``u_camera3``'s ``rst_n`` pin from its reset pipe (-5.9 ps at ``u_camera2``), removal checks of the
+port registers +9.0 ps at FF (sixth layout's round 1: hold -12.3 ps, from ``u_core_reset`` to
+``scan_enable``). Round 2, which repairs hold on the extraction that sign-off uses, began at 23:31.
+
+Not run
+-------
+
+When this record was written, ECO round 2, the finish stage and the GDS had not run, so the seventh
+layout has no top sign-off run, and the project's flat timing, shift-clock, netlist simulation,
+scan input, activity and IR checks have not read it. The make run continues from ``5_eco.odb``.
