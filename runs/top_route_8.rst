@@ -166,9 +166,23 @@ the flow's extraction after the round (``eco/after.rpt``): setup WNS 0, hold -6.
 port registers +9.0 ps at FF (sixth layout's round 1: hold -12.3 ps, from ``u_core_reset`` to
 ``scan_enable``). Round 2, which repairs hold on the extraction that sign-off uses, began at 23:31.
 
+ECO round 2
+-----------
+
+On the extraction with cut resistances at SS, TT and FF, the chain-end step found no chain end of
+``core_clk``, ``reg_clk`` or ``tck`` more than 40 ps from its clock's mean arrival at SS (mean of
+16,163 ``core_clk`` registers 535.9 ps), so it moved none. ``repair_design`` found 94 slew
+violations, hold repair found 6 endpoints (9 buffers) and then 2 (2 buffers), the scan inputs' pass
+2 (2 buffers; worst hold 2.3 ps before, margin 4 ps). 28 nets changed, and the wires of 1,750 more
+nets within 2 um were cleared. The first attempt's router found pin access, routed to 2,942 and then
+253 violations, and stopped at about 00:33 with DRT-1231 at ``bist_program[114]``/SI (and
+``u_mbist.top_results_q[11]``/SI), cells that the round had not touched. The stage cleared that
+cell's 3 nets' wires and wrote ``eco2/retry.odb``, and the second attempt, in a new session, began
+at 00:34.
+
 Not run
 -------
 
-When this record was written, ECO round 2, the finish stage and the GDS had not run, so the seventh
+When this record was written, round 2's second attempt was routing and the finish stage and the GDS had not run, so the seventh
 layout has no top sign-off run, and the project's flat timing, shift-clock, netlist simulation,
-scan input, activity and IR checks have not read it. The make run continues from ``5_eco.odb``.
+scan input, activity and IR checks have not read it. The make run continues from ``5_eco.odb``, whose round 2 a later make redoes in full.
