@@ -178,11 +178,16 @@ nets within 2 um were cleared. The first attempt's router found pin access, rout
 253 violations, and stopped at about 00:33 with DRT-1231 at ``bist_program[114]``/SI (and
 ``u_mbist.top_results_q[11]``/SI), cells that the round had not touched. The stage cleared that
 cell's 3 nets' wires and wrote ``eco2/retry.odb``, and the second attempt, in a new session, began
-at 00:34.
+at 00:34. It took about 45 minutes to find pin access, routed to 2,943 and then 253 violations, the
+same counts as the first, and stopped at about 01:23 with DRT-1231 at ``u_mbist.top_results_q[11]``/SI,
+the second pin that the first attempt had named. The stage cleared that cell's 4 nets' wires, and
+the third and last attempt began at 01:24. Each attempt clears only the cell that stopped it, so a
+pin that the router names beside it costs a whole attempt (about an hour here); clearing every
+named pin's nets at once would save that.
 
 Not run
 -------
 
-When this record was written, round 2's second attempt was routing and the finish stage and the GDS had not run, so the seventh
+When this record was written, round 2's third attempt was routing and the finish stage and the GDS had not run, so the seventh
 layout has no top sign-off run, and the project's flat timing, shift-clock, netlist simulation,
 scan input, activity and IR checks have not read it. The make run continues from ``5_eco.odb``, whose round 2 a later make redoes in full.

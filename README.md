@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Top of the seventh layout after its detailed route and before its ECO rounds (build/hermit_ppu/5_route.odb, built by make from the layout files of a31ebae), drawn by `LEVEL=hermit_ppu DATABASE=5_route.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), so the top needs a new layout and a new sign-off run. The seventh layout, which `make` is building from those files, had not reached its GDS when these figures were written: its top had routed to 0 violations in its detailed route and in ECO round 1, and the router of its ECO round 2 had stopped once with DRT-1231 on a cell that the round had not touched and was routing again in a second attempt, as on the sixth layout (runs/top_route_8.rst). The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst). The top's last whole sign-off run, `top_signoff_8`, is of the sixth layout, built from the RTL of 61fde85 without the repairs: SIGNOFF FAIL on the core clock's port skew (54.8 ps at SS against 50 ps, at `geometry[509]`, the end of chain 103), with 27 checks passed and size open by its pending row (runs/top_signoff_8.rst). Its top figures in the table below describe that layout, not the present RTL.
+**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), so the top needs a new layout and a new sign-off run. The seventh layout, which `make` is building from those files, had not reached its GDS when these figures were written: its top had routed to 0 violations in its detailed route and in ECO round 1, and the router of its ECO round 2 had stopped twice with DRT-1231, on cells that the round had not touched, and was routing again in its third and last attempt (runs/top_route_8.rst). The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst). The top's last whole sign-off run, `top_signoff_8`, is of the sixth layout, built from the RTL of 61fde85 without the repairs: SIGNOFF FAIL on the core clock's port skew (54.8 ps at SS against 50 ps, at `geometry[509]`, the end of chain 103), with 27 checks passed and size open by its pending row (runs/top_signoff_8.rst). Its top figures in the table below describe that layout, not the present RTL.
 
 The repairs, each with a bench test that fails on the earlier RTL:
 
