@@ -20,12 +20,12 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 PARTITION := camera_partition
 TOP := hermit_ppu
 
-# The ECO stage in up to three sessions: an attempt whose router stops with DRT-1231 writes the
+# The ECO stage in up to four sessions: an attempt whose router stops with DRT-1231 writes the
 # database for the next and exits with status 3, and the next routes it in a new session, since the
 # router carries its markers from one call to the next within a session (flow/eco.tcl).
 # $(1): the stage's variables; $(2): its log without the extension (the first attempt's is $(2).log).
 define eco_attempts
-for attempt in 1 2 3; do \
+for attempt in 1 2 3 4; do \
 	  log=$(2).log; [ $$attempt -eq 1 ] || log=$(2)_attempt$$attempt.log; \
 	  $(1) ECO_ATTEMPT=$$attempt openroad -exit -no_init -threads $(ROUTE_THREADS) -log $$log flow/eco.tcl; \
 	  status=$$?; [ $$status -eq 3 ] || exit $$status; \

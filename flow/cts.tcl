@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Mode pins
 # The mode pins are left free for the rest of this session, so that buffering sees the scan enable
 # net and hold repair sees the shift paths into SI, whose checks hold only while SE is high.
-# Sign-off holds the pins in each mode by case analysis, and the top gives the scan enable eight
+# Sign-off holds the pins in each mode by case analysis, and the top gives the scan enable four
 # core cycles, so its setup to the SE pins is not repaired here.
 proc free_mode_pins {} {
     set ports [get_ports -quiet {test_mode scan_en mbist_enable}]

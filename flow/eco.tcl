@@ -17,7 +17,8 @@
 # or more, and the same model on the routed wires at -21.7 ps. Both passes now keep the extraction.
 #
 # A route that stops with DRT-1231 is tried again in a new session (ECO_ATTEMPT=2 and on, from the
-# Makefile): this session clears the stopped cell's wires, writes the database as it stood before
+# Makefile): this session clears the wires of every cell that the router names in DRT-1231 messages
+# (it can name two or more at one stop), writes the database as it stood before
 # the route (retry.odb, with the incremental global route's guides) and exits with status 3, and the
 # next attempt reads that database and only routes. The router keeps its violation markers from one
 # detailed_route call to the next in a session: a retry within the session (as up to a2e258d)
@@ -40,7 +41,7 @@ if {$round == 1} {
 }
 
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) ne "" ? $::env(ECO_ATTEMPT) : 1}]
-set attempts 3
+set attempts 4
 set resume [expr {$attempt > 1}]
 if {$resume && ![file exists $eco_dir/retry.odb]} {
     error "eco: attempt $attempt has no $eco_dir/retry.odb to route"
@@ -315,43 +316,54 @@ if {$route} {
     }
     # The router can stop with DRT-1231 on a pin whose net it had not touched (on the third layout,
     # scan flop SI pins after an iteration or two, again after clearing 6 um round every change).
-    # The stopped pin's cell then loses the wires of all its nets, and the next attempt routes in a
+    # Each named pin's cell then loses the wires of all its nets, and the next attempt routes in a
     # new session. The error's message is only its code, and the pin is named in the router's
     # output, which is captured as the router runs (the stage's log file is written late).
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
     if {$failed} {
-        set pin ""
+        set pins {}
         if {$message eq "DRT-1231"} {
             foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-                set pin $name
+                if {$name ni $pins} {
+                    lappend pins $name
+                }
             }
         }
         unset output
-        if {$attempt >= $attempts || $pin eq ""} {
+        if {$attempt >= $attempts || [llength $pins] == 0} {
             error "eco: detailed route stopped in attempt $attempt: $message"
         }
-        set inst_name [regsub {/[^/]+$} $pin ""]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst_name [string map {\\ ""} $inst_name]
-            set inst [$block findInst $inst_name]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: detailed route stopped at $pin, whose cell $inst_name is not in the database"
-        }
+        # Every named pin's cell loses the wires of all its nets (a pin named beside the one that
+        # stopped the router stopped the next attempt on the sixth and seventh layouts)
         set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+        set inst_names {}
+        foreach pin $pins {
+            set inst_name [regsub {/[^/]+$} $pin ""]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst_name [string map {\\ ""} $inst_name]
+                set inst [$block findInst $inst_name]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: detailed route stopped at $pin, whose cell $inst_name is not in the database"
+            }
+            if {$inst_name in $inst_names} {
+                continue
+            }
+            lappend inst_names $inst_name
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
             }
         }
         # The stopped call wrote nothing back, so the database is the state before the route
         write_db $eco_dir/retry.odb
-        puts "eco: detailed route stopped at $pin (attempt $attempt); wires of $cleared nets of $inst_name cleared, $eco_dir/retry.odb written for attempt [expr {$attempt + 1}]"
+        puts "eco: detailed route stopped at [join $pins {, }] (attempt $attempt); wires of $cleared nets of [llength $inst_names] cells ([join $inst_names {, }]) cleared, $eco_dir/retry.odb written for attempt [expr {$attempt + 1}]"
         exit 3
     }
     unset output

@@ -76,7 +76,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants at both levels, the unit tests, partition placement, the floorplan and placed checks, the early sign-off checks, and the project's Python tests |
 | `make place-partition`, `make final-partition` | `camera_partition` through placement, and on through clock tree, routing, the ECO stage on the routed database, fill and GDS |
 | `make signoff-partition` | the partition's whole sign-off run |
-| `make place-top`, `make cts-top`, `make final-top` | the partition's views from its routed layout (one session a corner, each timed on its extracted parasitics), then the top through placement, its clock trees, routing, two ECO rounds (the second on parasitics extracted as sign-off extracts them, at SS, TT and FF, with `test_mode` free for its slew repair, 8 ps more hold uncertainty at the partitions' clock pins, and the test-clock hold pass and the scan inputs timed on the extraction; `TOP_ECO_LAST=5_eco3.odb` adds a third round that repeats the second; an attempt whose router stops with DRT-1231 is routed again in a new session, up to three attempts a round), fill and GDS (the GDS takes each partition's layout from its own GDS) |
+| `make place-top`, `make cts-top`, `make final-top` | the partition's views from its routed layout (one session a corner, each timed on its extracted parasitics), then the top through placement, its clock trees, routing, two ECO rounds (the second on parasitics extracted as sign-off extracts them, at SS, TT and FF, with `test_mode` free for its slew repair, 8 ps more hold uncertainty at the partitions' clock pins, and the test-clock hold pass and the scan inputs timed on the extraction; `TOP_ECO_LAST=5_eco3.odb` adds a third round that repeats the second; an attempt whose router stops with DRT-1231 clears the wires of every cell that the router names and is routed again in a new session, up to four attempts a round), fill and GDS (the GDS takes each partition's layout from its own GDS) |
 | `make activity` | the painting and shift workloads' switching activity from the gate-level netlists, for the IR script |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own scripts, `make formal` among them. The top's detailed routing stops after 30 iterations (`TOP_DRT_END_ITER`), and the ECO stage routes the nets of any violations left again; on an earlier machine the top's fifth layout took 84 minutes to route, and its two ECO rounds 62 and 43 minutes of routing, and from the floorplan to the GDS four and a half hours; on the present machine the sixth layout took about nine hours from the floorplan to the GDS (runs/top_route_7.rst) |
 | `openroad -exit -no_init -python flow/power_sources.py DATABASE signoff/hermit_ppu.toml` | rewrites the top's generated feed points (the bump array) in its sign-off configuration |
