@@ -41,7 +41,8 @@ if {$round == 1} {
 }
 
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) ne "" ? $::env(ECO_ATTEMPT) : 1}]
-set attempts 4
+# The Makefile runs up to four attempts; ECO_ATTEMPTS lets a session by hand go on from a fourth
+set attempts [expr {[info exists ::env(ECO_ATTEMPTS)] && $::env(ECO_ATTEMPTS) ne "" ? $::env(ECO_ATTEMPTS) : 4}]
 set resume [expr {$attempt > 1}]
 if {$resume && ![file exists $eco_dir/retry.odb]} {
     error "eco: attempt $attempt has no $eco_dir/retry.odb to route"
