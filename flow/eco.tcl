@@ -393,12 +393,23 @@ report_slack $eco_dir/after.rpt
 if {$round == 1} {
     file copy -force $eco_dir/after.rpt $build/eco_after.rpt
 }
-if {$round >= 2 && $level eq "hermit_ppu"} {
-    source flow/clock_leaves.tcl
+# The clock leaves and chain ends after the round. On the seventh layout's round 2, whose fourth
+# attempt routed, this block (then at global level, its loop variable a global named clock) stopped
+# after its last line with Tcl's "unknown or ambiguous subcommand "leaves"" from the clock command;
+# the same lines on the written database in a scratch session without the route passed. It now runs
+# in a procedure, and an error prints its trace before it stops the stage.
+proc report_after_round {} {
     set over [clock_leaves_over_slew typical 60.0]
     puts "eco: [llength $over] clock leaves over 60 ps at the typical corner after the round"
+    foreach clock_name {core_clk reg_clk tck} {
+        fix_chain_end_skew $clock_name slow 40.0 30.0 0
+    }
+}
+if {$round >= 2 && $level eq "hermit_ppu"} {
+    source flow/clock_leaves.tcl
     source flow/port_skew.tcl
-    foreach clock {core_clk reg_clk tck} {
-        fix_chain_end_skew $clock slow 40.0 30.0 0
+    if {[catch {report_after_round} message options]} {
+        puts "eco: the report after the round stopped: $::errorInfo"
+        return -options $options $message
     }
 }

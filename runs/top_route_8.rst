@@ -185,9 +185,43 @@ the third and last attempt began at 01:24. Each attempt clears only the cell tha
 pin that the router names beside it costs a whole attempt (about an hour here); clearing every
 named pin's nets at once would save that.
 
-Not run
--------
+The session ended while the third attempt was routing, which stopped it; its log was kept as
+``eco2_attempt3_stopped.log``. The stage's ``eco2/retry.odb`` from the second attempt (with both
+named cells' wires cleared) was still in the build folder.
 
-When this record was written, round 2's third attempt was routing and the finish stage and the GDS had not run, so the seventh
-layout has no top sign-off run, and the project's flat timing, shift-clock, netlist simulation,
-scan input, activity and IR checks have not read it. The make run continues from ``5_eco.odb``, whose round 2 a later make redoes in full.
+Round 2, attempts 3 and 4 (next session)
+----------------------------------------
+
+fc0f8ff made the retry clear the wires of every cell that the router names in its DRT-1231
+messages, and allowed a fourth attempt. The third attempt was then run by hand on the saved
+``eco2/retry.odb`` with the Makefile's variables for the stage (``ECO_ROUND=2 CORNERS="SS TT FF"
+FLOW_GATED_CLOCKS=free DRT_END_ITER=30 ECO_ATTEMPT=3``, 8 threads), from 02:10. It found pin access,
+routed to 2,272 and then 257 violations, and stopped at 03:05 in its third iteration with DRT-1231
+at ``u_pose.u_arithmetic.u_relative.first_delay[0]``/SE, a third untouched scan flop (the only pin
+named). The retry cleared that cell's 5 nets' wires, and the fourth attempt, from 03:05, routed to
+0 violations::
+
+    2977 261 164 0
+
+and wrote ``5_eco2.odb`` at 04:01 (detailed route 49 minutes, peak 27.5 GB). Four attempts of
+round 2 took about 4.5 hours of routing; the router named a different untouched scan flop's SI or
+SE pin at each stop, always in its third iteration, and nothing near those cells distinguished
+them (a scratch listing of their neighbours found ordinary scan flops, logic and buffers, no cell
+that the round added within 2 um of the third).
+
+The stage then extracted the routed round (cut resistances) and its report read, with SS, TT and FF
+loaded in one session and the mode pins free, setup WNS -11.339 ps and hold +5.960 ps
+(``eco2/after.rpt``; several corners in one session mix a generated clock's latencies, and
+sign-off times one corner at a time). It found no clock leaf over 60 ps at TT, and no chain end of
+``core_clk`` (mean 536.1 ps at SS), ``reg_clk`` (130.1 ps) or ``tck`` (310.5 ps) more than 40 ps
+from its clock's mean. The stage then stopped with a Tcl error after its last line (``unknown or
+ambiguous subcommand "leaves"`` from Tcl's ``clock`` command) and exited with status 1, after the
+database and the report had been written; the cause was not found in this session (see below), and
+make would mark the stage failed.
+
+Finish and GDS ran with the Makefile's own commands (finish by hand on ``5_eco2.odb``, then ``make
+-o flow/eco.tcl build/hermit_ppu/final.gds``; ``-o`` because fc0f8ff changed only the retry of
+``flow/eco.tcl``, which no earlier database of either level had needed): 396,811 fillers,
+all 503,384 instances on VDD and VSS, design area 118,534 um2 (89% of the core with the partitions
+and memories), GDS at 04:08 (148 cells; the four memories without layout in the kit are left empty
+as before).
