@@ -169,7 +169,7 @@ build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb flow/route.tcl
 build/$(TOP)/5_route.odb: build/$(TOP)/5_1_grt.odb flow/route_detail.tcl
 	LEVEL=$(TOP) DRT_END_ITER=$(TOP_DRT_END_ITER) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(TOP)/route_detail.log flow/route_detail.tcl
 
-build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl
+build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/scan_enable_tree.tcl
 	mkdir -p build/$(TOP)/eco
 	LEVEL=$(TOP) DATABASE=5_route.odb SPEF=build/$(TOP)/eco/routed.spef openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract.log flow/extract.tcl
@@ -178,7 +178,7 @@ build/$(TOP)/5_eco.odb: build/$(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl f
 # A second ECO round on the first one's routed wires, extracted as sign-off extracts them (cut
 # resistances included) and timed at the typical corner too: hold, slew, clock leaves over 55 ps at
 # the typical corner, and chain ends on synchronisers' registers (top_signoff_3 failed all four)
-build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl flow/port_skew.tcl
+build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl flow/port_skew.tcl flow/scan_enable_tree.tcl
 	mkdir -p build/$(TOP)/eco2
 	LEVEL=$(TOP) DATABASE=5_eco.odb SPEF=build/$(TOP)/eco2/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract2.log flow/extract.tcl
@@ -187,7 +187,7 @@ build/$(TOP)/5_eco2.odb: build/$(TOP)/5_eco.odb build/$(PARTITION)/views/.done f
 # A third round repeats the second's repairs on its routed wires, extracted the same way, and routes
 # again the nets of any violations that the second round's router left. The finish stage reads the
 # last round that TOP_ECO_LAST names.
-build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl flow/port_skew.tcl
+build/$(TOP)/5_eco3.odb: build/$(TOP)/5_eco2.odb flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/chain_ends.tcl flow/port_skew.tcl flow/scan_enable_tree.tcl
 	mkdir -p build/$(TOP)/eco3
 	LEVEL=$(TOP) DATABASE=5_eco2.odb SPEF=build/$(TOP)/eco3/routed.spef CUT_RESISTANCES=1 openroad -exit -no_init -threads $(THREADS) \
 	  -log build/$(TOP)/extract3.log flow/extract.tcl

@@ -126,6 +126,12 @@ if {$level eq "hermit_ppu"} {
             fix_chain_end_skew $clock slow 40.0 30.0 1 45.0
         }
     }
+    # The scan enable's buffers as a tree (flow/scan_enable_tree.tcl), where repair_design strung
+    # them deeper than six levels
+    source flow/scan_enable_tree.tcl
+    if {[scan_enable_depth [$block findNet scan_enable]] > 6} {
+        scan_enable_tree 20 6
+    }
     set moved_names [lmap inst $moved_buffers {$inst getName}]
     set existing [lmap name $existing {expr {$name in $moved_names ? [continue] : $name}}]
 
