@@ -11,9 +11,8 @@
 # scan_enable_tree keeps every buffer of the tree where it is, with the SE pins that it drives, and
 # drives their inputs from a tree of new buffers instead: the buffers are grouped by recursive
 # bisection of their locations into groups of at most group_size, each group gets a new buffer at
-# its centroid, and so on upwards until at most top_fanout remain, which the root net drives from
-# beside its driver. Only the nets at the buffers' inputs change, not the SE pins' nets. It returns
-# the new buffers.
+# its centroid, and so on upwards until at most top_fanout remain, which the root net drives. Only
+# the nets at the buffers' inputs change, not the SE pins' nets. It returns the new buffers.
 
 # Buffers whose input is on the net, and through them the whole tree below the net
 proc scan_enable_buffers {root_net} {
@@ -142,21 +141,8 @@ proc scan_enable_tree {group_size top_fanout {master_name BUFx16f_ASAP7_75t_R}} 
         }
         set level_items $next
     }
-    # The root net drives SE pins of its own besides the tree: its new loads stand beside its driver,
-    # so that the long wires hang on new buffers. (At their groups' centres, the two upper buffers
-    # read 631 and 393 ps of slew at their inputs on placement estimates, and the ECO round's repair,
-    # which has no parasitics for new nets, passed them by.)
-    set driver [$root getFirstOutput]
-    if {$driver eq "NULL"} {
-        error "scan_enable_tree: scan_enable has no driver"
-    }
-    lassign [tree_point [$driver getInst]] dx dy
     foreach item $level_items {
-        set inst [lindex $item 0]
-        [$inst findITerm A] connect $root
-        if {$inst in $created} {
-            $inst setLocation $dx $dy
-        }
+        [[lindex $item 0] findITerm A] connect $root
     }
     set after [scan_enable_depth $root]
     puts "scan_enable_tree: [llength $buffers] buffers below scan_enable, $before levels deep, now driven by [llength $created] new $master_name in $level levels ($after levels deep)"
