@@ -127,10 +127,11 @@ if {$level eq "hermit_ppu"} {
         }
     }
     # The scan enable's buffers as a tree (flow/scan_enable_tree.tcl), where repair_design strung
-    # them deeper than six levels
+    # them deeper than six levels; one new buffer at the top, so that the root net's own SE pins
+    # share it with a single load
     source flow/scan_enable_tree.tcl
     if {[scan_enable_depth [$block findNet scan_enable]] > 6} {
-        scan_enable_tree 20 6
+        scan_enable_tree 20 1
     }
     set moved_names [lmap inst $moved_buffers {$inst getName}]
     set existing [lmap name $existing {expr {$name in $moved_names ? [continue] : $name}}]

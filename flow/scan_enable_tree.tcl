@@ -13,6 +13,13 @@
 # bisection of their locations into groups of at most group_size, each group gets a new buffer at
 # its centroid, and so on upwards until at most top_fanout remain, which the root net drives. Only
 # the nets at the buffers' inputs change, not the SE pins' nets. It returns the new buffers.
+#
+# Scratch sessions on the seventh layout's routed round 2 database, on placement estimates in shift
+# at SS: with top_fanout 6, 34 new buffers in 2 levels, the worst scan enable path +2,983 ps, and the
+# two upper buffers' inputs at 631 and 393 ps of slew on the root net (the limit is 320 ps), which
+# an ECO round's repair_design does not see, having no parasitics for new nets; with those two beside
+# the root's driver, 16 first-level inputs over 1.7 ns; with top_fanout 1, 35 new buffers in 3
+# levels, +3,047 ps and no pin of the design over its slew limit.
 
 # Buffers whose input is on the net, and through them the whole tree below the net
 proc scan_enable_buffers {root_net} {
