@@ -21,17 +21,17 @@ hermit_ppu,bench_paint_latency_ns,43558
 hermit_ppu,bench_sorted_latency_ns,94150
 hermit_ppu,bench_three_pass_cycles,9
 hermit_ppu,bench_two_pass_cycles,6
-hermit_ppu,cell_area_um2,15166.8
-hermit_ppu,core_area_um2,133757
-hermit_ppu,die_area_um2,133757
-hermit_ppu,excepted_endpoints,67176
-hermit_ppu,exceptions,16
-hermit_ppu,hold_slack_ns,0.005588
+hermit_ppu,cell_area_um2,15253
+hermit_ppu,core_area_um2,133841
+hermit_ppu,die_area_um2,133841
+hermit_ppu,excepted_endpoints,68244
+hermit_ppu,exceptions,13
+hermit_ppu,hold_slack_ns,0.00596
 hermit_ppu,max_delays_ns,1
 hermit_ppu,multicycles,7
 hermit_ppu,period_ns,1
-hermit_ppu,power_mw,242.068
-hermit_ppu,setup_slack_ns,0.015924
-hermit_ppu,synth_cells,88031
-hermit_ppu,timed_endpoints,176314
-hermit_ppu,wire_length_um,952357
+hermit_ppu,power_mw,242.021
+hermit_ppu,setup_slack_ns,-0.160794
+hermit_ppu,synth_cells,87832
+hermit_ppu,timed_endpoints,177558
+hermit_ppu,wire_length_um,928259

@@ -302,3 +302,16 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers
      - not counted
      - not counted
+   * - top_signoff_9
+     - 0acf7fb
+     - hermit_ppu
+     - seventh layout: ECO rounds 1 and 2 (0 router markers each; round 2 in its fourth attempt),
+       finish and GDS, sign-off run ``top_signoff_9`` (SIGNOFF FAIL on setup in shift and capture:
+       scan enable to SE pins, -160.8 ps at SS; port skew passes)
+     - +7.1 at SS in func and mbist, -160.8 in shift and capture
+     - -18,240 in shift and capture (274 endpoints)
+     - +6.5 at FF in func and mbist, +5.96 in shift and capture
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,253
+     - 102,037

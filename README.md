@@ -2,9 +2,9 @@
 
 Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes radar points on an AXI4-Stream port, moves each point into the vehicle frame at frame start, projects it into every camera that sees it with the pose of the exposure group it lands in, and returns the bilinear blend of eight INT8 feature channels around the landing point. It is built on ASAP7 for 1,000 MHz at SS (0.63 V, 100 C) as four identical hardened camera partitions (`camera_partition`) around a shared top (`hermit_ppu`), with 47 SRAMs.
 
-![Top of the seventh layout after its detailed route and before its ECO rounds (build/hermit_ppu/5_route.odb, built by make from the layout files of a31ebae), drawn by `LEVEL=hermit_ppu DATABASE=5_route.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
+![Top of the seventh layout after its ECO round 2 (build/hermit_ppu/5_eco2.odb, routed to 0 violations; built by make from the files of 0acf7fb), drawn by `LEVEL=hermit_ppu DATABASE=5_eco2.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), so the top needs a new layout and a new sign-off run. The seventh layout, which `make` is building from those files, had not reached its GDS when these figures were written: its top had routed to 0 violations in its detailed route and in ECO round 1, and the router of its ECO round 2 had stopped twice with DRT-1231, on cells that the round had not touched, and was routing again in its third and last attempt (runs/top_route_8.rst). The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst). The top's last whole sign-off run, `top_signoff_8`, is of the sixth layout, built from the RTL of 61fde85 without the repairs: SIGNOFF FAIL on the core clock's port skew (54.8 ps at SS against 50 ps, at `geometry[509]`, the end of chain 103), with 27 checks passed and size open by its pending row (runs/top_signoff_8.rst). Its top figures in the table below describe that layout, not the present RTL.
+**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout. The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`), was routing when these figures were written; no sign-off run has read it. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
 
 The repairs, each with a bench test that fails on the earlier RTL:
 
@@ -23,32 +23,32 @@ RTL changes need a reason from a report, a review or a failing test. The last ch
 
 ## Targets and results
 
-Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda), whose figures the seventh layout's partition repeated exactly (runs/top_route_8.rst). Top layout figures come from the sixth layout and its sign-off run `top_signoff_8` (built by `make` from ec27bb2: RTL of 61fde85 without the repairs of 5354bee, constraints of 192cea1; runs/top_route_7.rst and runs/top_signoff_8.rst), and the project's own checks on it ran with the scripts of ec27bb2. Where a row gives a figure of the seventh layout, it says so. Bench figures come from `top_signoff_8`; the bench on the repaired RTL gives the same five figures (CI on 0acf7fb). Earlier layouts and their figures are in runs/table.rst.
+Each figure names its run (runs/) and commit. Partition figures come from `partition_rebuild_1` (RTL of 61fde85, scripts of 964ebda), whose figures the seventh layout's partition repeated exactly (runs/top_route_8.rst). Top layout figures come from the seventh layout and its sign-off run `top_signoff_9` (built by `make` from the files of 0acf7fb: RTL of 5354bee with the repairs, scan and constraints of 497dce2; its ECO round 2 routed with the retry of fc0f8ff; runs/top_route_8.rst and runs/top_signoff_9.rst), and the project's own checks on it ran with the scripts of 0774d05. Bench figures come from `top_signoff_9`. Earlier layouts and their figures are in runs/table.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top +15.9 ps in func and mbist, +127.7 ps in shift and capture | `partition_rebuild_1`, `top_signoff_8` |
-| hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top +5.6 ps at FF in every mode, +30.5 ps at SS | `partition_rebuild_1`, `top_signoff_8` |
-| paint latency from the last feature beat to `paint_tlast`, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | `top_signoff_8` bench `workload` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top +7.1 ps in func and mbist; **-160.8 ps in shift and capture** (miss: the scan enable's buffers, 274 SE pins) | `partition_rebuild_1`, `top_signoff_9` |
+| hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top +6.5 ps at FF in func and mbist, +5.96 ps at FF in shift and capture, +30.3 ps at SS | `partition_rebuild_1`, `top_signoff_9` |
+| paint latency from the last feature beat to `paint_tlast`, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | `top_signoff_9` bench `workload` |
 | cycles a point per camera, two passes | at most 6.0 | 6.000 | bench `two_pass`, runs/bench_rate.rst |
 | cycles a point per camera, three passes | at most 9.0 | 9.000 | bench `three_pass` |
 | azimuth-sorted frame | information only | 94,150 ns | bench `sorted` |
 | partition cells | 48,000 planned (24,000 estimated) | 37,105 synthesized | `partition_rebuild_1`, `runs/synth_memories.rst` |
-| top cells | 30,000 planned, 45,000 allowed (15,000 estimated) | **88,031** (miss) | `top_signoff_8` |
+| top cells | 30,000 planned, 45,000 allowed (15,000 estimated) | **87,830** by sign-off's count (miss) | `top_signoff_9` |
 | partition utilization at floorplan, aspect | 52%, about 1.5:1 | 51.9%, core 125.93 x 189.00 um (1.501) | floorplan log, `make check-physical-partition` |
-| scan chains | at most 250 flops, within 5% | 176 chains of 235 to 237 flops (0.85%); 46 plain registers, each in a group of the floorplan document's list (25 asynchronously reset, 8 clock controller, 7 partition reset pipes, 6 synchronizer first stages) | `make check-physical-top` on the seventh layout's placement |
-| SLVT share | at most 25% | partition 0.11%; top 0.04% (41 of 101,264 cells) | same |
-| hold-buffer share of cell area | partition 8%, top 10% | partition 0.94%; top 2.48% (5,158 cells, 376.0 of 15,166.8 um2) | same |
-| channels, M7 reservation | channels at most 12 um; a third of M7 free | widest channel 6.984 um; 33.65% of the M7 tracks free | same |
-| shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 55.4 ps at SS and 27.8 ps at FF; closest groups 884.0 ps apart at SS and 940.8 ps at FF (passes) | `make check-shift-clocks` on `top_signoff_8`'s layout |
-| clock slew at TT, port skew | 60 ps; 50 ps | clock slew 51.199 ps (passes); port skew on core_clk **54.8 ps at SS in func and mbist** (miss, `geometry[509]`, the end of chain 103), 45.3 ps at TT and 42.4 ps at FF | `top_signoff_8` |
-| signal slew at SS | 0.32 ns | 0 pins over, worst 0.3136 ns at `place12265/Y`; capacitance worst 19.52 of 23.04 fF (passes) | `top_signoff_8` |
+| scan chains | at most 250 flops, within 5% | 176 chains of 235 to 237 flops (0.85%), no top scan flop off a chain; 46 plain registers, each in a group of the floorplan document's list (25 asynchronously reset, 8 clock controller, 7 partition reset pipes, 6 synchronizer first stages) | `make check-physical-top` on the seventh layout |
+| SLVT share | at most 25% | partition 0.11%; top 0.03% (29 of 102,037 cells) | same |
+| hold-buffer share of cell area | partition 8%, top 10% | partition 0.94%; top 2.87% (6,015 cells, 438.5 of 15,253.0 um2) | same |
+| channels, M7 reservation | channels at most 12 um; a third of M7 free | widest channel 6.984 um; 33.63% of the M7 tracks free | same |
+| shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 54.6 ps at SS and 27.4 ps at FF; closest groups 884.7 ps apart at SS and 941.2 ps at FF (passes) | `make check-shift-clocks` on the seventh layout |
+| clock slew at TT, port skew | 60 ps; 50 ps | clock slew 46.454 ps; port skew on core_clk 36.95 ps at SS, 33.1 ps at TT, 31.1 ps at FF (`u_packer.queue_entry[2][144]`; passes) | `top_signoff_9` |
+| signal slew at SS | 0.32 ns | 0 pins over, worst 0.3072 ns at `place12396/Y`; capacitance worst 20.31 of 23.04 fF (passes) | `top_signoff_9` |
 | static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the painting workload, the worse one, on the fifth layout: partition 0.652% and 0.566% (limit 1.00%), top 0.955% and 1.029% (limit 2.00%), rail totals 1.607% and 1.594% against 3% (passes); not run on the sixth | `top_signoff_8`; script: runs/top_signoff_7.rst (fifth layout, scripts of 94a5145) |
-| DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck ran on 280 of 1,400 windows, as the tool does at this size) | `partition_rebuild_1`, `top_signoff_8` |
-| clock-domain crossings | every crossing listed with its scheme | partition passes; top 23 of 23 | `partition_rebuild_1`, `top_signoff_8` |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top on the repaired RTL 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for three in `make formal`) | `partition_rebuild_1`; top: CI on 0acf7fb |
-| coverage | 90% of lines and branches | passes at both levels (top 99.24% of lines, 98.38% of branches) | same |
-| scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on `top_signoff_8`'s netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on `top_signoff_8`'s layout |
+| DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck's markers of the rules that stock blocks break are not judged, as the tool does) | `partition_rebuild_1`, `top_signoff_9` |
+| clock-domain crossings | every crossing listed with its scheme | partition passes; top 23 of 23 | `partition_rebuild_1`, `top_signoff_9` |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for three in `make formal`) | `partition_rebuild_1`, `top_signoff_9` |
+| coverage | 90% of lines and branches | passes at both levels (top 99.25% of lines, 98.68% of branches) | same |
+| scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on the seventh layout's netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on the seventh layout, `top_signoff_9` |
 | flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references and the constraints of 192cea1: passes in all four modes at SS and FF (setup +15.9 ps at SS in func and mbist, +127.4 ps in shift, +127.7 ps in capture; hold +4.8 ps at FF, +30.5 ps at SS), no unconstrained endpoint | `make check-flat-timing` on `top_signoff_8`'s layout |
 | scan inputs in the functional modes | every endpoint of a scan input is a data pin that the mode leaves unread | func and mbist: 176 ports reach 176 endpoints, each an SI pin with `scan_en` at 0 (passes) | `make check-scan-inputs` on `top_signoff_8`'s layout |
 
@@ -93,18 +93,19 @@ CI in a fresh clone of c348345 passed all 12 steps in 3,180 s of steps, run with
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and runs/top_route_8.rst, runs/top_signoff_8.rst, runs/top_route_7.rst and the earlier records give the causes. In short:
+Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_9.rst, runs/top_route_8.rst, runs/top_signoff_8.rst and the earlier records give the causes. In short:
 
-- The seventh layout, with the repairs, has no GDS yet, so the top has no sign-off run, flat timing, shift-clock check, netlist simulations, scan input check, activity or IR script on the present RTL. Its figures so far are in runs/top_route_8.rst. The `make` run that builds it continues from its saved stage databases.
+- Setup in shift and capture fails at SS on the seventh layout: -160.8 ps at 274 SE pins, from the clock controller's registered scan enable through 47 BUFx16f in series (`top_signoff_9`). The placement session holds that register's output (functional mode), so its `repair_design` passes the net by, and the clock tree stage's, with the mode pins free, strung the placed 16,614-pin net; the flow cuts setup through the register in its own sessions, since the path has four core cycles, so no repair saw the delay. `flow/scan_enable_tree.tcl` (every top ECO round, where the tree is deeper than six levels) keeps those buffers and their SE pins and drives them from a tree of new buffers grouped by location; on placement estimates it gave the worst scan enable path +3,047 ps and no slew miss. ECO round 3 of the seventh layout applies it; its route, GDS and sign-off are not part of these figures. A fresh build still strings the net at its clock tree stage and mends it in ECO round 1; building the tree at the clock tree stage would be cleaner and has not been done.
 - A fourth top mutant survives the bench on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. `make formal` proves by k-induction that the skid and its mutant, each driving its own copy of the registered path to the partition's feature intake, give the same handshake and intake outputs in every cycle after a first reset of at least 3 cycles, for any pin traffic and any release timing (tests/formal/README.rst). The proof models one camera in the functional mode. That the intake's outputs are the only way to the partition's ports is argued there, not proved.
-- `flow/cts.tcl`, the partition's clock tree stage, still says in a comment that the top gives the scan enable eight core cycles (it is four). Editing it makes `make` rebuild the partition from its clock tree, so it waits for the next change that rebuilds the partition.
-- Port skew on the core clock fails at SS in func and mbist: 54.8 ps against 50 ps at `geometry[509]`, the last register of chain 103, on one of the latest leaves of the tree (`top_signoff_8`). At TT and FF the worst port register is `point_data[4]`, also a chain end (45.3 and 42.4 ps). `flow/port_skew.tcl` now moves chain ends more than 40 ps from the mean to a nearer leaf in ECO rounds 2 and 3; ECO round 3 on the routed sixth layout, which runs it, moved 18 chain ends, `geometry[509]` and `point_data[4]` among them, and routed to 0 violations; its own report then read two of the receiving leaves at 65.7 and 65.5 ps of clock slew at TT (limit 60 ps). The step needs a guard on the receiving leaf's slew, or a shorter reach, and no sign-off run has read its effect.
+- Port skew on the core clock passes on the seventh layout (36.95 ps at SS against 50 ps); the ECO rounds' chain-end step found no chain end more than 40 ps from its clock's mean and moved none, so it has not been seen to move one on a layout that a sign-off run then read.
 - Flat timing passes on the sixth layout with hold at +4.8 ps at FF, against +5.6 ps in sign-off's view-based timing; the sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so this margin is thin.
 - The activity builds and the IR script have not run on the sixth or the seventh layout; their figures are the fifth layout's, with the earlier 25 um bump pads and the array of one more column and row than sign-off's. Sign-off's own IR check on the sixth layout passes.
-- The top's router needs up to 33 GB at 8 threads. On this machine the sixth layout's detailed route took 139 minutes, ECO round 1 routed in 115, and round 2 took 3 hours from its start to the database (its first attempt stopped with DRT-1231 in its third iteration, and its second routed in 75 minutes); the fifth layout's took 84, 62 and 43 minutes on an earlier machine. Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB; sign-off beside both Verilator activity builds did not either.
+- The top's router needs up to 33 GB at 8 threads. On this machine the seventh layout's detailed route took 82 minutes and ECO round 1 about 67; round 2's router stopped with DRT-1231 three times, each time in its third iteration on the SI or SE pin of a different scan flop that the round had not touched, and routed in the fourth attempt, about 4.5 hours of routing in all (runs/top_route_8.rst). Each attempt now clears the wires of every cell that the router names, and a round may take four attempts (fc0f8ff). Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB.
+- After round 2's fourth attempt wrote its database and report, the stage stopped with a Tcl error from the `clock` command (`unknown or ambiguous subcommand "leaves"`) at the end of its report block; the same block in a scratch session on the written database, without the route, passed, and the cause was not found. The block now runs in a procedure that prints the error's trace (402952a). The finish stage and GDS were run with the Makefile's own commands after it.
+- Sign-off's IR drop on VDD is 1.5906% against the 1.6% limit on the seventh layout (1.4719% on the sixth); the cause of the rise was not read.
 - Three more top mutants survive the bench (`projection_reciprocal.sv:158`, `projection_loop.sv:365`, `pose_interpolator.sv:178`). `make formal` proves that the first changes no output of the projection loop, that the second changes its result fields only while `result_valid` is low, and that the bilinear gather lets those fields reach no output or state while `result_valid` is low (runs/top_signoff_7.rst). That the two proofs chain to the partition's ports is argued in tests/formal/README.rst, not proved as one miter. A test for the third would pin timing that the specification leaves free (runs/top_signoff_6.rst).
 - Verilator counts one toggle at the window's start for every net that is high then.
-- The top is 88,031 cells against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
+- The top is 87,830 cells by sign-off's count against the 45,000 that the size check allows. The radar intake (about 37,600 cells at one point every two cycles) and the pose interpolator (17,300) account for most of it, each pipelined for 1.0 ns at SS. The requirements' estimate of 15,000 cells for the top does not cover the function they ask for.
 - The partition is signed off with small margins: setup +5.7 ps and hold +6.4 ps. Its RTL check rests 94 of 21,220 multiplier compare points on random cycles, as the check's note says. Three partition mutants survive, listed in runs/partition_rebuild_1.rst. `make formal` now proves for two of them that the projection loop's and the bilinear gather's outputs stay equal where they are used: the `ring_frame` mutant under the condition that a point taken while the loop is busy carries the frame of the one before it, and the `finish_fields[22]` mutant for every valid record (runs/top_route_7.rst). The steps from there to the partition's ports rest on reading the point queue, the intake and the return queue. The third needs 262,144 records from one camera, which no bench run reaches.
 - The painting activity for the top's own nets comes from a generated toggle monitor, because Verilator stops with an internal error (V3Localize) when it traces the top together with the bench; the partitions' activity comes from Verilator's own trace.
 - The staging memory has one port, so at 1.5 camera hits a point the four cameras together receive at most 0.6 points a cycle, just under their combined 0.67 (design review, finding S1).
