@@ -116,5 +116,18 @@ Run beside the sign-off run, on the seventh layout's databases and netlists:
 - ``make check-shift-clocks``: passes. Group 0 skew 54.6 ps at SS and 27.4 ps at FF.
 - ``make netlist-sim``: passes (scan shift through every chain on both levels, reset simulations on
   netlist and RTL, shift, capture and shift from each counter phase).
-- ``make check-flat-timing`` and ``make check-scan-inputs`` ran after the sign-off run; their
-  results are given below once read.
+- ``make check-flat-timing``, both levels' final netlists and parasitics in one sta session per
+  mode and corner, with sign-off's budget references: **fails in shift and capture at SS** with
+  setup -634.0 ps, and passes elsewhere. The worst path is the same scan enable, which reaches the
+  partitions' ``scan_en`` ports from deep in the top's strings (``u_camera0``'s port at about 6.4 ns
+  after the launching edge at 3.0 ns) and then crosses the partition's own buffers to
+  ``u_camera0/u_feature_banks.gen_bank[2].gen_half[0].u_memory.u_collar.read_data[61]``/SE at
+  8.01 ns, against 7.38 ns required; the sign-off run times the partition through its view's
+  budget and reads -160.8 ps at the top's own SE pins. Func and mbist: setup +7.1 ps at SS, hold
+  +30.3 ps at SS and +6.5 ps at FF; shift and capture at FF: setup +353.8 ps, hold +6.0 ps. The four
+  phase gates' enables are the only unconstrained endpoints in func and mbist, which the script
+  leaves out as written.
+- ``make check-scan-inputs``: func and mbist each print ``176 ports reach 176 endpoints, each a
+  flip-flop data pin that the mode leaves unread`` and pass.
+- ``make activity`` was started and stopped to leave room for ECO round 3's route, so the IR script
+  has not read this layout.

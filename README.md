@@ -43,14 +43,14 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | shift-clock groups | 800 ps apart, skew at most 100 ps | group 0 skew 54.6 ps at SS and 27.4 ps at FF; closest groups 884.7 ps apart at SS and 941.2 ps at FF (passes) | `make check-shift-clocks` on the seventh layout |
 | clock slew at TT, port skew | 60 ps; 50 ps | clock slew 46.454 ps; port skew on core_clk 36.95 ps at SS, 33.1 ps at TT, 31.1 ps at FF (`u_packer.queue_entry[2][144]`; passes) | `top_signoff_9` |
 | signal slew at SS | 0.32 ns | 0 pins over, worst 0.3072 ns at `place12396/Y`; capacitance worst 20.31 of 23.04 fF (passes) | `top_signoff_9` |
-| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.4719% on VDD and 1.5331% on VSS (passes). The project's script at 1.25 times the painting workload, the worse one, on the fifth layout: partition 0.652% and 0.566% (limit 1.00%), top 0.955% and 1.029% (limit 2.00%), rail totals 1.607% and 1.594% against 3% (passes); not run on the sixth | `top_signoff_8`; script: runs/top_signoff_7.rst (fifth layout, scripts of 94a5145) |
+| static IR drop | 1.6% at the top and 0.8% in a partition (locked), 3% per rail in all | sign-off: partition passes; top 1.5906% on VDD and 1.513% on VSS (passes). The project's script at 1.25 times the painting workload, the worse one, on the fifth layout with 25 um pads: partition 0.652% and 0.566% (limit 1.00%), top 0.955% and 1.029% (limit 2.00%), rail totals 1.607% and 1.594% against 3% (passes); not run on the sixth or seventh, nor with the 16 um pads | `top_signoff_9`; script: runs/top_signoff_7.rst (fifth layout, scripts of 94a5145) |
 | DRC, antennas, LVS | clean | both levels clean (the kit has no antenna rules; at the top the deck's markers of the rules that stock blocks break are not judged, as the tool does) | `partition_rebuild_1`, `top_signoff_9` |
 | clock-domain crossings | every crossing listed with its scheme | partition passes; top 23 of 23 | `partition_rebuild_1`, `top_signoff_9` |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for three in `make formal`) | `partition_rebuild_1`, `top_signoff_9` |
 | coverage | 90% of lines and branches | passes at both levels (top 99.25% of lines, 98.68% of branches) | same |
 | scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on the seventh layout's netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on the seventh layout, `top_signoff_9` |
-| flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references and the constraints of 192cea1: passes in all four modes at SS and FF (setup +15.9 ps at SS in func and mbist, +127.4 ps in shift, +127.7 ps in capture; hold +4.8 ps at FF, +30.5 ps at SS), no unconstrained endpoint | `make check-flat-timing` on `top_signoff_8`'s layout |
-| scan inputs in the functional modes | every endpoint of a scan input is a data pin that the mode leaves unread | func and mbist: 176 ports reach 176 endpoints, each an SI pin with `scan_en` at 0 (passes) | `make check-scan-inputs` on `top_signoff_8`'s layout |
+| flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references: **fails in shift and capture at SS** (setup -634.0 ps, the scan enable's strings into a partition's `scan_en` and on to an SE pin inside it), passes in func and mbist (setup +7.1 ps at SS; hold +30.3 ps at SS, +6.5 ps at FF) and in shift and capture at FF (hold +6.0 ps) | `make check-flat-timing` on the seventh layout |
+| scan inputs in the functional modes | every endpoint of a scan input is a data pin that the mode leaves unread | func and mbist: 176 ports reach 176 endpoints, each an SI pin with `scan_en` at 0 (passes) | `make check-scan-inputs` on the seventh layout |
 
 ## Layout of the repository
 
@@ -98,8 +98,8 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_9.r
 - Setup in shift and capture fails at SS on the seventh layout: -160.8 ps at 274 SE pins, from the clock controller's registered scan enable through 47 BUFx16f in series (`top_signoff_9`). The placement session holds that register's output (functional mode), so its `repair_design` passes the net by, and the clock tree stage's, with the mode pins free, strung the placed 16,614-pin net; the flow cuts setup through the register in its own sessions, since the path has four core cycles, so no repair saw the delay. `flow/scan_enable_tree.tcl` (every top ECO round, where the tree is deeper than six levels) keeps those buffers and their SE pins and drives them from a tree of new buffers grouped by location; on placement estimates it gave the worst scan enable path +3,047 ps and no slew miss. ECO round 3 of the seventh layout applies it; its route, GDS and sign-off are not part of these figures. A fresh build still strings the net at its clock tree stage and mends it in ECO round 1; building the tree at the clock tree stage would be cleaner and has not been done.
 - A fourth top mutant survives the bench on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. `make formal` proves by k-induction that the skid and its mutant, each driving its own copy of the registered path to the partition's feature intake, give the same handshake and intake outputs in every cycle after a first reset of at least 3 cycles, for any pin traffic and any release timing (tests/formal/README.rst). The proof models one camera in the functional mode. That the intake's outputs are the only way to the partition's ports is argued there, not proved.
 - Port skew on the core clock passes on the seventh layout (36.95 ps at SS against 50 ps); the ECO rounds' chain-end step found no chain end more than 40 ps from its clock's mean and moved none, so it has not been seen to move one on a layout that a sign-off run then read.
-- Flat timing passes on the sixth layout with hold at +4.8 ps at FF, against +5.6 ps in sign-off's view-based timing; the sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so this margin is thin.
-- The activity builds and the IR script have not run on the sixth or the seventh layout; their figures are the fifth layout's, with the earlier 25 um bump pads and the array of one more column and row than sign-off's. Sign-off's own IR check on the sixth layout passes.
+- Flat timing on the seventh layout fails in shift and capture at SS (-634.0 ps) on the scan enable's path into the partitions, the same cause as sign-off's shift and capture miss; in func and mbist it passes with hold at +6.5 ps at FF, the same as sign-off's view-based figure on this layout. The sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so these margins are thin.
+- The activity builds and the IR script have not run on the sixth or the seventh layout (the seventh's activity run was stopped to leave memory for ECO round 3's route); their figures are the fifth layout's, with the earlier 25 um bump pads and the array of one more column and row than sign-off's. The IR script now uses the 16 um pads and the bump array of sign-off's feed points (251cac1). Sign-off's own IR check passes on the seventh layout.
 - The top's router needs up to 33 GB at 8 threads. On this machine the seventh layout's detailed route took 82 minutes and ECO round 1 about 67; round 2's router stopped with DRT-1231 three times, each time in its third iteration on the SI or SE pin of a different scan flop that the round had not touched, and routed in the fourth attempt, about 4.5 hours of routing in all (runs/top_route_8.rst). Each attempt now clears the wires of every cell that the router names, and a round may take four attempts (fc0f8ff). Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB.
 - After round 2's fourth attempt wrote its database and report, the stage stopped with a Tcl error from the `clock` command (`unknown or ambiguous subcommand "leaves"`) at the end of its report block; the same block in a scratch session on the written database, without the route, passed, and the cause was not found. The block now runs in a procedure that prints the error's trace (402952a). The finish stage and GDS were run with the Makefile's own commands after it.
 - Sign-off's IR drop on VDD is 1.5906% against the 1.6% limit on the seventh layout (1.4719% on the sixth); the cause of the rise was not read.
