@@ -225,3 +225,25 @@ Finish and GDS ran with the Makefile's own commands (finish by hand on ``5_eco2.
 all 503,384 instances on VDD and VSS, design area 118,534 um2 (89% of the core with the partitions
 and memories), GDS at 04:08 (148 cells; the four memories without layout in the kit are left empty
 as before).
+
+ECO round 3: the scan enable's buffers as a tree
+------------------------------------------------
+
+``top_signoff_9`` failed setup in shift and capture on the registered scan enable's strings of
+buffers (runs/top_signoff_9.rst), so a third round runs the new step of ``flow/scan_enable_tree.tcl``
+on the routed round 2 database: ``make -o flow/eco.tcl -o flow/scan_enable_tree.tcl
+TOP_ECO_LAST=5_eco3.odb final-top`` (``-o`` because rounds 1 and 2 are kept as they were routed).
+Two starts were stopped before their routes had done anything: the first (04:58, 49553f9) with the
+root net driving the two upper buffers at their halves' centres, whose inputs a scratch session
+then read at 631 and 393 ps of slew on placement estimates, which the round's repair_design does not
+see for new nets; the second (05:10, 199b665) with those buffers beside the root's driver, which
+the scratch session read worse (16 first-level inputs over 1.7 ns). The third start (05:25, 0774d05)
+grows the tree to one top buffer, for which the scratch session read no pin of the design over its
+slew limit and the worst scan enable path at +3,047 ps.
+
+On the extraction with cut resistances at SS, TT and FF, the chain-end step moved no chain end
+(core_clk mean 536.1 ps at SS). The step gave the 410 buffers below ``scan_enable`` (46 levels)
+35 new BUFx16f in 3 levels, 4 levels below the inverter. ``repair_design`` found 87 slew
+violations, hold repair 5 endpoints (3 buffers), and the scan inputs' pass none (worst hold 5.1 ps
+before, margin 4 ps). 314 nets changed, and the wires of 6,125 more nets within 2 um were cleared.
+The router began at about 05:41.
