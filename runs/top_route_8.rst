@@ -247,3 +247,11 @@ On the extraction with cut resistances at SS, TT and FF, the chain-end step move
 violations, hold repair 5 endpoints (3 buffers), and the scan inputs' pass none (worst hold 5.1 ps
 before, margin 4 ps). 314 nets changed, and the wires of 6,125 more nets within 2 um were cleared.
 The router began at about 05:41.
+
+The first attempt's router routed to 12,692 and then 837 violations and stopped at about 06:31, in
+its third iteration, with DRT-1231 at ``g_feature[1].u_skid.entry[0][57]``/SI; the second, from
+06:31, routed to 12,697 and 833 and stopped at about 07:32, again in its third iteration, at
+``u_dispatcher.u_staging.u_collar.fail``/SE. Both are scan flops that the round had not touched,
+as in round 2 (five stops on five different scan flops' SI or SE pins, each in the router's third
+iteration, with one name each). The third attempt began at 07:32 and was routing when this record
+was written; round 3's finish, GDS and sign-off had not run.
