@@ -253,5 +253,13 @@ its third iteration, with DRT-1231 at ``g_feature[1].u_skid.entry[0][57]``/SI; t
 06:31, routed to 12,697 and 833 and stopped at about 07:32, again in its third iteration, at
 ``u_dispatcher.u_staging.u_collar.fail``/SE. Both are scan flops that the round had not touched,
 as in round 2 (five stops on five different scan flops' SI or SE pins, each in the router's third
-iteration, with one name each). The third attempt began at 07:32 and was routing when this record
-was written; round 3's finish, GDS and sign-off had not run.
+iteration, with one name each). The third attempt, from 07:32, passed its third iteration and routed to 0 violations::
+
+    12712 828 381 8 4 4 0
+
+(detailed route 62 minutes, peak 27.4 GB) and wrote ``5_eco3.odb`` at 08:40. The round's report
+then ran to its end (402952a): with SS, TT and FF in one session, setup WNS -12.269 ps and hold
++6.082 ps (``eco3/after.rpt``), no clock leaf over 60 ps at TT, and no chain end more than 40 ps from
+its clock's mean at SS. make went on to the finish stage (396,420 fillers, all 503,031 instances on
+VDD and VSS, design area 118,545 um2) and the GDS at 08:45. ``flow/power_sources.py`` rewrote the
+feed points from it with no change to the configuration.
