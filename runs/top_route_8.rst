@@ -263,3 +263,23 @@ then ran to its end (402952a): with SS, TT and FF in one session, setup WNS -12.
 its clock's mean at SS. make went on to the finish stage (396,420 fillers, all 503,031 instances on
 VDD and VSS, design area 118,545 um2) and the GDS at 08:45. ``flow/power_sources.py`` rewrote the
 feed points from it with no change to the configuration.
+
+Sign-off's timing checks on the round 3 layout
+-----------------------------------------------
+
+``signoff run signoff/hermit_ppu.toml --only slack,electrical --out build/signoff/hermit_ppu_round3
+-j 10`` (08:46 to 09:05; a run of two checks, so no sign-off, and nothing recorded)::
+
+    PASS  electrical   25 of 25 items passed, 733 s
+    FAIL  slack        84 of 86 items passed, 736 s
+            fail pending/setup/shift/SS: nothing fails under the pending row hermit_ppu:slack:setup/shift/SS: remove the row
+            fail pending/setup/capture/SS: nothing fails under the pending row hermit_ppu:slack:setup/capture/SS: remove the row
+    figures: period_ns=1 setup_slack_ns=0.006166 hold_slack_ns=0.006082
+
+Every timing item passes: setup at SS +6.2 ps in func and mbist (``radar_tvalid`` to
+``u_intake.head_data[26]``), +71.7 ps in shift and capture (``u_clock_control.counter[1]`` to
+``u_phase_gate1``'s enable; the scan enable's paths no longer the worst); hold +6.08 ps at FF in
+every mode (``u_pose.u_arithmetic.delta[4][13]`` to ``delta[3][13]``), +30.0 ps at SS; signal slew
+worst 0.3079 ns at SS, capacitance worst 20.3 of 23.04 fF. The two failures are the pending rows of
+the shift and capture miss, which nothing fails under any more; they are removed. The whole
+sign-off run, the flat timing and the other own checks have not read the round 3 layout.

@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Top of the seventh layout after its ECO round 2 (build/hermit_ppu/5_eco2.odb, routed to 0 violations; built by make from the files of 0acf7fb), drawn by `LEVEL=hermit_ppu DATABASE=5_eco2.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout, except flat timing, which fails in shift and capture at SS on the same path (-634.0 ps into a partition). The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`, with `-o` on the ECO scripts so that rounds 1 and 2 stand as routed), was routing in its third attempt when these figures were written (its first two stopped with DRT-1231 in the router's third iteration, on scan flops that the round had not touched); no sign-off run has read it. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
+**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout, except flat timing, which fails in shift and capture at SS on the same path (-634.0 ps into a partition). The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`, with `-o` on the ECO scripts so that rounds 1 and 2 stand as routed), routed in its third attempt (its first two stopped with DRT-1231 in the router's third iteration, on scan flops that the round had not touched) and reached its GDS. Sign-off's slack and electrical checks alone on that layout (`signoff run --only slack,electrical`, a run that is no sign-off; runs/top_route_8.rst) pass every item: setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF; the shift and capture pending rows are removed. The whole top sign-off run, flat timing and the other own checks have not read the round 3 layout. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
 
 The repairs, each with a bench test that fails on the earlier RTL:
 
@@ -27,8 +27,8 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top +7.1 ps in func and mbist; **-160.8 ps in shift and capture** (miss: the scan enable's buffers, 274 SE pins) | `partition_rebuild_1`, `top_signoff_9` |
-| hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top +6.5 ps at FF in func and mbist, +5.96 ps at FF in shift and capture, +30.3 ps at SS | `partition_rebuild_1`, `top_signoff_9` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met after routing; within 50 ps after placement | partition +5.7 ps; top (seventh layout, rounds 1 and 2) +7.1 ps in func and mbist, **-160.8 ps in shift and capture** (miss: the scan enable's buffers, 274 SE pins); after ECO round 3's scan enable tree +6.2 ps in func and mbist and +71.7 ps in shift and capture (slack check alone) | `partition_rebuild_1`, `top_signoff_9`; round 3: runs/top_route_8.rst |
+| hold at SS and FF with 8 ps uncertainty | met in every mode | partition +6.4 ps; top +6.5 ps at FF in func and mbist, +5.96 ps at FF in shift and capture, +30.3 ps at SS; after ECO round 3 +6.08 ps at FF in every mode, +30.0 ps at SS (slack check alone) | `partition_rebuild_1`, `top_signoff_9`; round 3: runs/top_route_8.rst |
 | paint latency from the last feature beat to `paint_tlast`, 16k-point balanced frame | at most 60,000 ns | 43,558 ns | `top_signoff_9` bench `workload` |
 | cycles a point per camera, two passes | at most 6.0 | 6.000 | bench `two_pass`, runs/bench_rate.rst |
 | cycles a point per camera, three passes | at most 9.0 | 9.000 | bench `three_pass` |
@@ -95,7 +95,7 @@ CI in a fresh clone of 6389b13 passed all 12 steps in 3,054 s of steps, run with
 
 Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_9.rst, runs/top_route_8.rst, runs/top_signoff_8.rst and the earlier records give the causes. In short:
 
-- Setup in shift and capture fails at SS on the seventh layout: -160.8 ps at 274 SE pins, from the clock controller's registered scan enable through 47 BUFx16f in series (`top_signoff_9`). The placement session holds that register's output (functional mode), so its `repair_design` passes the net by, and the clock tree stage's, with the mode pins free, strung the placed 16,614-pin net; the flow cuts setup through the register in its own sessions, since the path has four core cycles, so no repair saw the delay. `flow/scan_enable_tree.tcl` (every top ECO round, where the tree is deeper than six levels) keeps those buffers and their SE pins and drives them from a tree of new buffers grouped by location; on placement estimates it gave the worst scan enable path +3,047 ps and no slew miss. ECO round 3 of the seventh layout applies it; its route, GDS and sign-off are not part of these figures. A fresh build still strings the net at its clock tree stage and mends it in ECO round 1; building the tree at the clock tree stage would be cleaner and has not been done.
+- Setup in shift and capture fails at SS on the seventh layout: -160.8 ps at 274 SE pins, from the clock controller's registered scan enable through 47 BUFx16f in series (`top_signoff_9`). The placement session holds that register's output (functional mode), so its `repair_design` passes the net by, and the clock tree stage's, with the mode pins free, strung the placed 16,614-pin net; the flow cuts setup through the register in its own sessions, since the path has four core cycles, so no repair saw the delay. `flow/scan_enable_tree.tcl` (every top ECO round, where the tree is deeper than six levels) keeps those buffers and their SE pins and drives them from a tree of new buffers grouped by location; on placement estimates it gave the worst scan enable path +3,047 ps and no slew miss. On ECO round 3 of the seventh layout, which applies it, sign-off's slack check passes in every mode (+71.7 ps in shift and capture at SS); no whole sign-off run has read that layout. A fresh build still strings the net at its clock tree stage and mends it in ECO round 1; building the tree at the clock tree stage would be cleaner and has not been done.
 - A fourth top mutant survives the bench on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. `make formal` proves by k-induction that the skid and its mutant, each driving its own copy of the registered path to the partition's feature intake, give the same handshake and intake outputs in every cycle after a first reset of at least 3 cycles, for any pin traffic and any release timing (tests/formal/README.rst). The proof models one camera in the functional mode. That the intake's outputs are the only way to the partition's ports is argued there, not proved.
 - Port skew on the core clock passes on the seventh layout (36.95 ps at SS against 50 ps); the ECO rounds' chain-end step found no chain end more than 40 ps from its clock's mean and moved none, so it has not been seen to move one on a layout that a sign-off run then read.
 - Flat timing on the seventh layout fails in shift and capture at SS (-634.0 ps) on the scan enable's path into the partitions, the same cause as sign-off's shift and capture miss; in func and mbist it passes with hold at +6.5 ps at FF, the same as sign-off's view-based figure on this layout. The sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so these margins are thin.
