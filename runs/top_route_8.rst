@@ -282,4 +282,18 @@ Every timing item passes: setup at SS +6.2 ps in func and mbist (``radar_tvalid`
 every mode (``u_pose.u_arithmetic.delta[4][13]`` to ``delta[3][13]``), +30.0 ps at SS; signal slew
 worst 0.3079 ns at SS, capacitance worst 20.3 of 23.04 fF. The two failures are the pending rows of
 the shift and capture miss, which nothing fails under any more; they are removed. The whole
-sign-off run, the flat timing and the other own checks have not read the round 3 layout.
+sign-off run has not read the round 3 layout (its 75 minutes did not fit before the session ended).
+
+The project's own checks on the round 3 layout:
+
+- ``make check-physical-top``: 8 of 8 pass (hold buffers 6,018 cells, 438.7 of 15,264.4 um2, 2.87%;
+  SLVT 29 of 102,075 cells; chains and channels as on round 2).
+- Flat timing, ``flow/checks/flat_timing.py`` with the round 3 run's folder
+  (``--level hermit_ppu=build/signoff/hermit_ppu_round3 --level
+  camera_partition=build/signoff/camera_partition --references --out
+  build/checks/flat_timing_round3``): passes in all four modes at SS and FF. Setup +6.2 ps at SS in
+  func and mbist, +71.7 ps in shift and capture (-634.0 ps on round 2's layout); hold +30.0 ps at SS
+  and +6.1 ps at FF.
+- ``make scan-sim`` and ``make capture-sim`` on the top's round 3 netlist pass (shift through every
+  chain; shift, capture and shift from each counter phase).
+- Not run on it: shift clocks, the reset simulations, scan inputs, activity and the IR script.

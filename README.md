@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Top of the seventh layout after its ECO round 2 (build/hermit_ppu/5_eco2.odb, routed to 0 violations; built by make from the files of 0acf7fb), drawn by `LEVEL=hermit_ppu DATABASE=5_eco2.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout, except flat timing, which fails in shift and capture at SS on the same path (-634.0 ps into a partition). The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`, with `-o` on the ECO scripts so that rounds 1 and 2 stand as routed), routed in its third attempt (its first two stopped with DRT-1231 in the router's third iteration, on scan flops that the round had not touched) and reached its GDS. Sign-off's slack and electrical checks alone on that layout (`signoff run --only slack,electrical`, a run that is no sign-off; runs/top_route_8.rst) pass every item: setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF; the shift and capture pending rows are removed. The whole top sign-off run, flat timing and the other own checks have not read the round 3 layout. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
+**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout, except flat timing, which fails in shift and capture at SS on the same path (-634.0 ps into a partition). The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`, with `-o` on the ECO scripts so that rounds 1 and 2 stand as routed), routed in its third attempt (its first two stopped with DRT-1231 in the router's third iteration, on scan flops that the round had not touched) and reached its GDS. Sign-off's slack and electrical checks alone on that layout (`signoff run --only slack,electrical`, a run that is no sign-off; runs/top_route_8.rst) pass every item: setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF; the shift and capture pending rows are removed. On that layout the project's flat timing passes in all four modes (+71.7 ps in shift and capture at SS), and its physical check and scan shift and capture simulations pass. The whole top sign-off run has not read it, so the design is not signed off. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
 
 The repairs, each with a bench test that fails on the earlier RTL:
 
@@ -49,7 +49,7 @@ Each figure names its run (runs/) and commit. Partition figures come from `parti
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (3 survivors listed in runs/partition_rebuild_1.rst); top 27 of 30 and 19 of 20 in control (survivors `projection_reciprocal.sv:158`, `pose_interpolator.sv:178`, `feature_skid.sv:114`, and `projection_loop.sv:365` in control; reasons in runs/top_signoff_6.rst and runs/top_route_8.rst, proofs for three in `make formal`) | `partition_rebuild_1`, `top_signoff_9` |
 | coverage | 90% of lines and branches | passes at both levels (top 99.25% of lines, 98.68% of branches) | same |
 | scan shift, capture and reset simulations | pass on the final netlist | `make netlist-sim` on the seventh layout's netlists passes (scan shift through every chain, reset simulations on netlist and RTL, shift, capture and shift from each counter phase); sign-off's gate-level simulation passes 24 of 24 | `make netlist-sim` on the seventh layout, `top_signoff_9` |
-| flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references: **fails in shift and capture at SS** (setup -634.0 ps, the scan enable's strings into a partition's `scan_en` and on to an SE pin inside it), passes in func and mbist (setup +7.1 ps at SS; hold +30.3 ps at SS, +6.5 ps at FF) and in shift and capture at FF (hold +6.0 ps) | `make check-flat-timing` on the seventh layout |
+| flat timing | met across the hierarchy | partition alone passes in all four modes at SS and FF (`partition_rebuild_1`'s layout); top, flat with its partitions, with sign-off's budget references: **fails in shift and capture at SS** (setup -634.0 ps, the scan enable's strings into a partition's `scan_en` and on to an SE pin inside it), passes in func and mbist (setup +7.1 ps at SS; hold +30.3 ps at SS, +6.5 ps at FF) and in shift and capture at FF (hold +6.0 ps) ; after ECO round 3 passes in all four modes (setup +6.2 ps at SS in func and mbist, +71.7 ps in shift and capture; hold +6.1 ps at FF) | `make check-flat-timing` on the seventh layout; round 3: runs/top_route_8.rst |
 | scan inputs in the functional modes | every endpoint of a scan input is a data pin that the mode leaves unread | func and mbist: 176 ports reach 176 endpoints, each an SI pin with `scan_en` at 0 (passes) | `make check-scan-inputs` on the seventh layout |
 
 ## Layout of the repository
@@ -98,7 +98,7 @@ Every miss stands in `signoff/pending` with its figure, and runs/top_signoff_9.r
 - Setup in shift and capture fails at SS on the seventh layout: -160.8 ps at 274 SE pins, from the clock controller's registered scan enable through 47 BUFx16f in series (`top_signoff_9`). The placement session holds that register's output (functional mode), so its `repair_design` passes the net by, and the clock tree stage's, with the mode pins free, strung the placed 16,614-pin net; the flow cuts setup through the register in its own sessions, since the path has four core cycles, so no repair saw the delay. `flow/scan_enable_tree.tcl` (every top ECO round, where the tree is deeper than six levels) keeps those buffers and their SE pins and drives them from a tree of new buffers grouped by location; on placement estimates it gave the worst scan enable path +3,047 ps and no slew miss. On ECO round 3 of the seventh layout, which applies it, sign-off's slack check passes in every mode (+71.7 ps in shift and capture at SS); no whole sign-off run has read that layout. A fresh build still strings the net at its clock tree stage and mends it in ECO round 1; building the tree at the clock tree stage would be cleaner and has not been done.
 - A fourth top mutant survives the bench on the repaired RTL: `feature_skid.sv:114`, which sets the skid's "last beat sent" flag in every cycle but the one that should set it. `make formal` proves by k-induction that the skid and its mutant, each driving its own copy of the registered path to the partition's feature intake, give the same handshake and intake outputs in every cycle after a first reset of at least 3 cycles, for any pin traffic and any release timing (tests/formal/README.rst). The proof models one camera in the functional mode. That the intake's outputs are the only way to the partition's ports is argued there, not proved.
 - Port skew on the core clock passes on the seventh layout (36.95 ps at SS against 50 ps); the ECO rounds' chain-end step found no chain end more than 40 ps from its clock's mean and moved none, so it has not been seen to move one on a layout that a sign-off run then read.
-- Flat timing on the seventh layout fails in shift and capture at SS (-634.0 ps) on the scan enable's path into the partitions, the same cause as sign-off's shift and capture miss; in func and mbist it passes with hold at +6.5 ps at FF, the same as sign-off's view-based figure on this layout. The sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so these margins are thin.
+- Flat timing on the seventh layout failed in shift and capture at SS (-634.0 ps) on the scan enable's path into the partitions, the same cause as sign-off's shift and capture miss, and passes after ECO round 3; in func and mbist it passes with hold at +6.5 ps at FF, the same as sign-off's view-based figure on this layout. The sign-off tool's notes put flat hold inside a block 4 to 6 ps below a view's, so these margins are thin.
 - The activity builds and the IR script have not run on the sixth or the seventh layout (the seventh's activity run was stopped to leave memory for ECO round 3's route); their figures are the fifth layout's, with the earlier 25 um bump pads and the array of one more column and row than sign-off's. The IR script now uses the 16 um pads and the bump array of sign-off's feed points (251cac1). Sign-off's own IR check passes on the seventh layout.
 - The top's router needs up to 33 GB at 8 threads. On this machine the seventh layout's detailed route took 82 minutes and ECO round 1 about 67; round 2's router stopped with DRT-1231 three times, each time in its third iteration on the SI or SE pin of a different scan flop that the round had not touched, and routed in the fourth attempt, about 4.5 hours of routing in all (runs/top_route_8.rst). Each attempt now clears the wires of every cell that the router names, and a round may take four attempts (fc0f8ff). Two top routes, or a route beside the activity builds, do not fit in this machine's 47 GB.
 - After round 2's fourth attempt wrote its database and report, the stage stopped with a Tcl error from the `clock` command (`unknown or ambiguous subcommand "leaves"`) at the end of its report block; the same block in a scratch session on the written database, without the route, passed, and the cause was not found. The block now runs in a procedure that prints the error's trace (402952a). The finish stage and GDS were run with the Makefile's own commands after it.
