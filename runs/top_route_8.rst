@@ -296,4 +296,6 @@ The project's own checks on the round 3 layout:
   and +6.1 ps at FF.
 - ``make scan-sim`` and ``make capture-sim`` on the top's round 3 netlist pass (shift through every
   chain; shift, capture and shift from each counter phase).
-- Not run on it: shift clocks, the reset simulations, scan inputs, activity and the IR script.
+- ``make check-shift-clocks`` passes (group 0 skew 54.6 ps at SS; closest groups 884.7 ps apart at
+  SS and 941.2 ps at FF), and ``make reset-sim`` on the top's round 3 netlist passes.
+- Not run on it: scan inputs, activity and the IR script.

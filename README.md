@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Top of the seventh layout after its ECO round 2 (build/hermit_ppu/5_eco2.odb, routed to 0 violations; built by make from the files of 0acf7fb), drawn by `LEVEL=hermit_ppu DATABASE=5_eco2.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout, except flat timing, which fails in shift and capture at SS on the same path (-634.0 ps into a partition). The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`, with `-o` on the ECO scripts so that rounds 1 and 2 stand as routed), routed in its third attempt (its first two stopped with DRT-1231 in the router's third iteration, on scan flops that the round had not touched) and reached its GDS. Sign-off's slack and electrical checks alone on that layout (`signoff run --only slack,electrical`, a run that is no sign-off; runs/top_route_8.rst) pass every item: setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF; the shift and capture pending rows are removed. On that layout the project's flat timing passes in all four modes (+71.7 ps in shift and capture at SS), and its physical check and scan shift and capture simulations pass. The whole top sign-off run has not read it, so the design is not signed off. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
+**The design is not signed off.** Four faults that the bench now shows were repaired in the RTL, the top's scan and its constraints (5354bee to 0acf7fb), and the seventh layout was built by `make` from those files to its GDS: its ECO round 2 routed in the fourth attempt, after the router had stopped three times with DRT-1231 on scan flops that the round had not touched (runs/top_route_8.rst). Its whole top sign-off run, `top_signoff_9`, ends SIGNOFF FAIL on setup in shift and capture at SS: -160.8 ps at 274 SE pins, on the path from the clock controller's registered scan enable through 47 buffers in series, which the clock tree stage's `repair_design` strung on the 16,614-pin net (runs/top_signoff_9.rst). Every other check passes or is open by its pending row (size): the core clock's port skew, which failed on the sixth layout, passes at 36.95 ps at SS, and the pending row for it is removed. The project's own checks pass on that layout, except flat timing, which fails in shift and capture at SS on the same path (-634.0 ps into a partition). The flow's ECO rounds now rebuild the scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, from 49553f9), and ECO round 3 of the seventh layout, which applies it (`make TOP_ECO_LAST=5_eco3.odb final-top`, with `-o` on the ECO scripts so that rounds 1 and 2 stand as routed), routed in its third attempt (its first two stopped with DRT-1231 in the router's third iteration, on scan flops that the round had not touched) and reached its GDS. Sign-off's slack and electrical checks alone on that layout (`signoff run --only slack,electrical`, a run that is no sign-off; runs/top_route_8.rst) pass every item: setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF; the shift and capture pending rows are removed. On that layout the project's flat timing passes in all four modes (+71.7 ps in shift and capture at SS), and its physical check, shift-clock check and scan shift, capture and reset simulations pass. The whole top sign-off run has not read it, so the design is not signed off. The partition, whose RTL and layout scripts did not change, was rebuilt and signed off again: SIGNOFF PASS with the figures of `partition_rebuild_1` (runs/top_route_8.rst).
 
 The repairs, each with a bench test that fails on the earlier RTL:
 
