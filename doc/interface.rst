@@ -417,7 +417,7 @@ A camera starts a projection pass every 3 cycles, so it paints one point every 6
 
 A 16k-point frame with about 24k hits is painted within 60 us, counted from the last beat of the frame's four feature maps to the transfer of the frame's ``paint_tlast`` beat with ``paint_tready`` held high, when these conditions hold:
 
-- the busiest camera has at most 9,000 hits at two passes (6,000 at three);
+- the busiest camera has at most 9,000 hits at two passes (5,800 at three);
 - points of different cameras are interleaved in runs shorter than 256 staging entries;
 - the frame's first radar beat arrives by the last feature beat, and the radar source offers a beat whenever ``radar_tready`` is high.
 
