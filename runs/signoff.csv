@@ -21,17 +21,17 @@ hermit_ppu,bench_paint_latency_ns,43558
 hermit_ppu,bench_sorted_latency_ns,94150
 hermit_ppu,bench_three_pass_cycles,9
 hermit_ppu,bench_two_pass_cycles,6
-hermit_ppu,cell_area_um2,15253
+hermit_ppu,cell_area_um2,15264.4
 hermit_ppu,core_area_um2,133841
 hermit_ppu,die_area_um2,133841
 hermit_ppu,excepted_endpoints,68244
 hermit_ppu,exceptions,13
-hermit_ppu,hold_slack_ns,0.00596
+hermit_ppu,hold_slack_ns,0.006082
 hermit_ppu,max_delays_ns,1
 hermit_ppu,multicycles,7
 hermit_ppu,period_ns,1
-hermit_ppu,power_mw,242.021
-hermit_ppu,setup_slack_ns,-0.160794
+hermit_ppu,power_mw,242.027
+hermit_ppu,setup_slack_ns,0.006166
 hermit_ppu,synth_cells,87832
 hermit_ppu,timed_endpoints,177558
-hermit_ppu,wire_length_um,928259
+hermit_ppu,wire_length_um,932066

@@ -315,3 +315,16 @@ Placed figures are at the slow corner with 5% OCV and 30 ps setup uncertainty an
      - 0 router markers, 0 deck markers judged
      - 15,253
      - 102,037
+   * - top_signoff_10
+     - 0774d05
+     - hermit_ppu
+     - seventh layout: ECO round 3 (scan enable tree; 0 router markers in its third attempt), finish
+       and GDS, sign-off run ``top_signoff_10`` (SIGNOFF OPEN: size open by its pending row, every
+       other check passes)
+     - +6.2 at SS in func and mbist, +71.7 in shift and capture
+     - 0
+     - +6.08 at FF in every mode
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,264
+     - 102,075
