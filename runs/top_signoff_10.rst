@@ -73,3 +73,41 @@ The project's own checks on this layout
 - On the same round 3 netlists before this run (runs/top_route_8.rst): ``make check-physical-top``
   8 of 8, ``make check-shift-clocks``, and the top's ``scan-sim``, ``capture-sim`` and ``reset-sim``
   pass.
+- ``make check-physical-top`` 8 of 8 (46 plain registers, each in a listed group; 176 chains of 235
+  to 237 flops, 0.85% apart; hold buffers 6,018 cells, 438.7 of 15,264.4 um2, 2.87%; SLVT 29 of
+  102,075 cells; widest channel 6.984 um; 33.63% of the M7 tracks free) and
+  ``make check-physical-partition`` 4 of 4, run again after this run.
+- ``make netlist-sim``: every step passes (scan shift, netlist and RTL reset simulations on both
+  levels; the top's shift, capture and shift from each counter phase).
+- ``make activity`` on the round 3 netlists (``-o`` on the two final netlists, whose rules would
+  otherwise see the checkout's newer dates): both runs pass. The shift run compared every chain at
+  its traced length and wrote the activity of its last 239 shift rounds; the painting run (build
+  2,752 s, simulation 2,050 s) covers 1,956,276 nets over the window from 37,117 to 41,117 ns.
+- ``make check-ir-partition check-ir-top`` on that activity, with the 16 um pads and sign-off's
+  bump array: all pass. Painting is the worse workload (191.65 mW against shift's 134.20 mW at the
+  top, 35.26 mW and 26.45 mW in a partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR script, 1.25 times the painting workload
+     - fifth layout, 25 um pads (runs/top_signoff_7.rst)
+     - seventh layout after ECO round 3, 16 um pads
+     - limit
+   * - partition VDD, VSS
+     - 0.652%, 0.566%
+     - 0.652%, 0.566%
+     - 1.00%
+   * - top VDD, VSS
+     - 0.955%, 1.029%
+     - 1.677%, 1.382%
+     - 2.00%
+   * - rail totals VDD, VSS
+     - 1.607%, 1.594%
+     - 2.330%, 1.948%
+     - 3.0%
+
+The top's figures rose. Between the two runs the script moved to 16 um pads and to the bump array
+of sign-off's feed points (251cac1), and the layout changed twice; how much of the rise each of
+these gave was not separated. The worst VDD point is at the top edge above camera 0's feature
+skid (132.0, 390.1 um), where sign-off's own IR check also finds its worst VDD drop.
