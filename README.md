@@ -87,7 +87,7 @@ The tools are the installed OpenROAD, Yosys (with `read_slang`), Verilator and t
 
 The project's own checks cover what the command does not measure, and each is shown failing on a damaged input: `tests/test_check_floorplan.py` and `tests/test_physical_checks.py` for the floorplan and physical checks, `tests/test_netlist_checks.py` for the netlist simulations, and `make test-finish-checks` for the supply check and the GDS stream. `flow/check_placed.tcl` fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply, in each mode. The clock controller's unit test (`make unit-clock`) fails when a closed round is removed, and the TAP's (`make unit-tap`) when its state register loses the asynchronous reset. `flow/chain_ends.tcl` stops when a chain's last register is a synchroniser's and the register before it can't take its place (seen in a scratch session with `csr_ack` added to the registers it keeps off chain ends), and when a swap changes any load of the two registers' outputs other than scan inputs and scan ports (seen in a scratch session on the fourth layout's first-round database with the join point of 9f0ddf1 forced); no test in the repository repeats either, since both need a routed top.
 
-CI in a fresh clone of bdc78ff passed all 12 steps in 3,220 s of steps, run with `THREADS=4 SIGNOFF_JOBS=4` beside the painting activity run (and on 6389b13 in 3,054 s). Later commits change records, `signoff/pending` and this file only. CI does not run `make formal`. CI does not run the ECO stage or `flow/chain_ends.tcl`, and does not place the top or build the partition's clock tree, so 11 of the project's Python tests skip there, and say so.
+CI in a fresh clone of bdc78ff passed all 12 steps in 3,220 s of steps, run with `THREADS=4 SIGNOFF_JOBS=4` beside the painting activity run and the IR script (and on 6389b13 in 3,054 s). Later commits change records, `signoff/pending` and this file only. CI does not run `make formal`. CI does not run the ECO stage or `flow/chain_ends.tcl`, and does not place the top or build the partition's clock tree, so 11 of the project's Python tests skip there, and say so.
 
 `build/` may be a link to a cache folder. `THREADS` sets the OpenROAD thread count (4 by default).
 
