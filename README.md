@@ -4,7 +4,7 @@ Hermit-PPU is the radar-camera point-painting block of a fusion SoC. It takes ra
 
 ![Top of the seventh layout after its ECO round 3 (build/hermit_ppu/5_eco3.odb, routed to 0 violations; built by make from the files of 0774d05), drawn by `LEVEL=hermit_ppu DATABASE=5_eco3.odb PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl`: four partitions around the spine, under the M7 to M9 power mesh](doc/images/hermit_ppu_routed.png)
 
-**The design is not signed off.** The top's whole sign-off run on its seventh layout, `top_signoff_10`, ends SIGNOFF OPEN: every check passes except size, which stays open by its pending row (87,830 cells against 45,000, a limit that does not cover the function that the requirements ask for; see Open items). The partition is signed off (SIGNOFF PASS, `partition_rebuild_1`, runs/top_route_8.rst). The seventh layout carries the repairs below (RTL of 5354bee, scan and constraints of 497dce2). It was built by `make` from the files of 0acf7fb to ECO round 2 and finished by ECO round 3, which rebuilds the registered scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, 0774d05; `make -o flow/eco.tcl -o flow/scan_enable_tree.tcl TOP_ECO_LAST=5_eco3.odb final-top`, so that rounds 1 and 2 stand as routed). A fresh `make` builds that tree in ECO round 1. On this layout sign-off reads setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF, and IR drop 1.5923% on VDD against 1.6%. The runs, the miss that round 3 mends and the router's DRT-1231 stops are recorded in runs/top_route_8.rst, runs/top_signoff_9.rst and runs/top_signoff_10.rst. The project's own checks pass on it, the IR script among them, run on the gate-level activity of this layout's netlists.
+**The design is not signed off.** The top's whole sign-off run on its seventh layout, `top_signoff_10`, ends SIGNOFF OPEN: every check passes except size, which stays open by its pending row (87,830 cells against 45,000, a limit that does not cover the function that the requirements ask for; see Open items). The partition is signed off (SIGNOFF PASS, `partition_rebuild_1`, runs/top_route_8.rst). The seventh layout carries the repairs below (RTL of 5354bee, scan and constraints of 497dce2). It was built by `make` from the files of 0acf7fb to ECO round 2 and finished by ECO round 3, which rebuilds the registered scan enable's buffers as a tree (`flow/scan_enable_tree.tcl`, 0774d05; `make -o flow/eco.tcl -o flow/scan_enable_tree.tcl TOP_ECO_LAST=5_eco3.odb final-top`, so that rounds 1 and 2 stand as routed). A fresh `make` builds that tree in ECO round 1, which no fresh build has yet run. On this layout sign-off reads setup +6.2 ps at SS in func and mbist and +71.7 ps in shift and capture, hold +6.08 ps at FF, and IR drop 1.5923% on VDD against 1.6%. The runs, the miss that round 3 mends and the router's DRT-1231 stops are recorded in runs/top_route_8.rst, runs/top_signoff_9.rst and runs/top_signoff_10.rst. The project's own checks pass on it, the IR script among them, run on the gate-level activity of this layout's netlists.
 
 The repairs, each with a bench test that fails on the earlier RTL:
 
